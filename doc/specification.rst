@@ -337,3 +337,67 @@ high the input is never stalled.
 With ``code_ready`` high, one complex sample is accepted every ``clk``
 cycle, sustained, at every budget. The bench's sustained workload
 measures it over at least 20 blocks at 8 bits in every bin.
+
+10. Clocks, resets and modes
+============================
+
+The block has three clocks, asynchronous to each other in operation. The
+next table gives their periods in each timing mode.
+
+=======  =====  ==========  ===========  ===============  ==============
+Clock    Port   Functional  Scan shift   Setup margin     Hold margin
+=======  =====  ==========  ===========  ===============  ==============
+Core     clk    8.333 ns    50 ns        0.25 ns          0.05 ns
+Fabric   hclk   20 ns       50 ns        0.6 ns           0.05 ns
+TAP      tck    50 ns       50 ns        1.5 ns           0.05 ns
+=======  =====  ==========  ===========  ===============  ==============
+
+Every crossing between the clocks is a two-flop synchronizer, a toggle
+handshake whose data is held while the toggle is synchronized, or a
+reset synchronizer. The constraints bound each crossing by the faster
+clock's period.
+
+The timing modes are ``func``, ``shift`` and ``mbist``. In ``shift`` the
+tester drives all three clocks from one 20 MHz source, so they are
+related. ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and
+``mbist`` and at 1 in ``shift``. In ``mbist`` the BIST owns every macro,
+the core runs at 120 MHz and the TAP at 20 MHz.
+
+``rst_n`` and ``trst_n`` are released through two-flop reset
+synchronizers in their own domains, which ``test_mode`` bypasses so that
+scan controls them. ``hresetn`` is used as delivered, because AHB-Lite
+releases it synchronously to ``hclk`` and lets the master start a
+transfer in the next cycle. The minimum lengths and the effects of each
+reset are given in the interface document, Section 3.
+
+11. Memories
+============
+
+All 15 macros are kit SRAMs, listed with their roles below.
+
+===============================  ====================================  ==================
+Instances                        Kit cell                              Role
+===============================  ====================================  ==================
+FFT_D128, FFT_D64, FFT_D32       RM_IHPSG13_2P_256x32_c2_bm_bist       FFT delays
+POWER_0, POWER_1                 RM_IHPSG13_2P_256x32_c2_bm_bist       Power sums
+MAP_0, MAP_1                     RM_IHPSG13_1P_256x16_c2_bm_bist       Bit and scale maps
+BUF_0 to BUF_7                   RM_IHPSG13_1P_512x64_c2_bm_bist       Coefficient buffer
+===============================  ====================================  ==================
+
+Every macro sits in a wrapper (``tbaq_sram_*``) that holds the BIST
+multiplexer on the logic side of its inputs and a capture flop on every
+read port, with no logic between the macro's output and the flop. The
+macro holds its output between reads, so the capture flop reloads every
+cycle without an enable. A read issued in cycle c is therefore available
+from the capture flop in cycle c + 2. The macros' own BIST pins are tied
+inactive, ``A_DLY`` and ``B_DLY`` are tied high and the bit masks are
+tied to all ones.
+
+12. Test
+========
+
+The memory BIST and its TAP are specified in the BIST document
+(``mbist.rst``). Full scan is inserted by the flow in 16 chains, balanced
+within 5%, with a lockup latch wherever a chain passes between clock
+domains. Clock gates with a test enable on ``scan_en`` gate each buffer
+half and the allocator, and the BIST holds them open.

@@ -1,0 +1,74 @@
+.. ======================================================================
+.. integration.rst
+.. Notes for placing the block in the formatter
+.. ======================================================================
+
+===================================
+Tickhill-TBAQ integration notes
+===================================
+
+1. Instances
+============
+
+The formatter carries two instances of ``tbaq``, one for each
+polarization. The block is delivered as a hard macro with its GDS, LEF
+abstract, Liberty views at the slow, typical and fast corners, final
+netlist, SPEF and the SDC of each timing mode.
+
+2. Clocks and resets
+====================
+
+``clk``, ``hclk`` and ``tck`` are asynchronous to each other in
+operation. The block needs no phase relation between them, and every
+crossing inside it is synchronized. ``rst_n`` and ``trst_n`` may be
+asserted and released at any time, since each is synchronized inside the
+block. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires. Each reset may be asserted alone, for at least the minimum
+length stated in the interface document, Section 3.
+
+3. Port timing
+==============
+
+The port budgets are external delays counted from the mean clock arrival
+at the block's port registers. The chip's drivers and loads at the ports
+are taken as ``sg13g2_buf_4`` and 20 fF. The following table gives the
+budgets that the chip must meet outside the block.
+
+==============================  ==========  ==========  ======
+Interface                       Input       Output      Clock
+==============================  ==========  ==========  ======
+Samples                         3.3 ns      3.3 ns      clk
+Codes                           4.2 ns      4.2 ns      clk
+AHB-Lite, hresetn and irq       10 ns       10 ns       hclk
+TAP                             20 ns       20 ns       tck
+==============================  ==========  ==========  ======
+
+4. Scan
+=======
+
+In scan shift the tester drives ``clk``, ``hclk`` and ``tck`` from one
+20 MHz source, and the shift mode is timed with the three clocks related.
+Capture cycles must pulse one clock port at a time, with the other two
+held low. Flops of different clocks launch into each other through the
+clock-domain handshakes, and the block is not timed for hold between
+clocks that pulse together in capture, so a simultaneous capture pulse
+can race on those paths. Pattern generation must therefore use one
+capture clock per pattern. ``test_mode`` must be held high through shift
+and capture, because it hands the reset synchronizers to scan.
+
+5. Physical
+===========
+
+The block's supply pins are TopMetal1 shapes at 0.1, 0.3, 0.5, 0.7 and
+0.9 of the block's width at mid-height, VDD and VSS side by side. The chip
+feeds each from its TopMetal2 strap at mid-height. TopMetal2 is the
+chip's, and the block draws nothing on it. Signals use Metal2 to Metal5.
+
+The north-east 160 x 160 um of the block is kept out for the chip's
+process and temperature monitor. It holds no cells, no wiring on Metal1
+to Metal5 and no fill below TopMetal1, and the LEF abstract leaves it
+open on those layers.
+
+The block's static IR drop is held within 1.6% of the supply at its
+workload's power, measured from its own supply pins. The chip's drop
+from its pads to those pins adds to it.
