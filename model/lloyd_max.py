@@ -5,18 +5,19 @@
 
 import math
 import os
+import re
 import sys
 
-SQRT2      = math.sqrt(2.0)
-INV_SQRT2PI = 1.0 / math.sqrt(2.0 * math.pi)
-MAX_BITS   = 8
-TABLE_SIZE = 128
-UNUSED     = 4096
-TOLERANCE  = 1e-13
-MAX_ROUNDS = 2000000
+SQRT2        = math.sqrt(2.0)
+INV_SQRT2PI  = 1.0 / math.sqrt(2.0 * math.pi)
+MAX_BITS     = 8
+TABLE_SIZE   = 128
+UNUSED       = 4096
+TOLERANCE    = 1e-13
+MAX_ROUNDS   = 2000000
 
 # Convergence error at TOLERANCE is below 1e-7 of 1/256
-MIN_MARGIN = 1e-5
+MIN_MARGIN   = 1e-5
 
 PACKAGE_PATH = os.path.join(os.path.dirname(os.path.abspath(__file__)),
                             "..", "rtl", "tbaq_lm_pkg.sv")
@@ -118,6 +119,17 @@ def package_text(table):
         "",
     ]
     return "\n".join(lines)
+
+
+def load_table(path=PACKAGE_PATH):
+    """LM_THRESHOLD rows as read back from the generated package."""
+    with open(path) as handle:
+        text = handle.read()
+    body = text[text.index("= '{") + 4:text.rindex("};")]
+    values = [int(token) for token in re.findall(r"\b\d+\b", re.sub(r"//[^\n]*", "", body))]
+    if len(values) != MAX_BITS * TABLE_SIZE:
+        raise ValueError("%s holds %d thresholds" % (path, len(values)))
+    return [values[b * TABLE_SIZE:(b + 1) * TABLE_SIZE] for b in range(MAX_BITS)]
 
 
 def main(argv):
