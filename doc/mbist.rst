@@ -26,19 +26,18 @@ synchronized done flag is high (Section 4.2).
 The macros are numbered as in the next table. The number is the macro's
 bit in the pass vector and its code in a command.
 
-======  ============  ======================  =============  =======  =======
-Number  Macro         Kind                    Words x bits   Address  Data
-                                                             lines    lines
-======  ============  ======================  =============  =======  =======
-0       FFT_D128      two-port                256 x 32       8        32
-1       FFT_D64       two-port                256 x 32       8        32
-2       FFT_D32       two-port                256 x 32       8        32
-3       POWER_0       two-port                256 x 32       8        32
-4       POWER_1       two-port                256 x 32       8        32
-5       MAP_0         single-port             256 x 16       8        16
-6       MAP_1         single-port             256 x 16       8        16
-7-14    BUF_0-BUF_7   single-port             512 x 64       9        64
-======  ============  ======================  =============  =======  =======
+========  ==============  ===========  =============  =============  ==========
+Number    Macro           Kind         Words x bits   Address lines  Data lines
+========  ==============  ===========  =============  =============  ==========
+0         FFT_D128        two-port     256 x 32       8              32
+1         FFT_D64         two-port     256 x 32       8              32
+2         FFT_D32         two-port     256 x 32       8              32
+3         POWER_0         two-port     256 x 32       8              32
+4         POWER_1         two-port     256 x 32       8              32
+5         MAP_0           single-port  256 x 16       8              16
+6         MAP_1           single-port  256 x 16       8              16
+7 to 14   BUF_0 to BUF_7  single-port  512 x 64       9              64
+========  ==============  ===========  =============  =============  ==========
 
 2. Test access port
 ===================
@@ -111,11 +110,9 @@ dropped the acknowledge and the TAP has seen it low. The handshake takes
 at most 8 ``tck`` cycles from Update-DR at the stated clock rates, and
 MBIST_STATUS bit 2 is high meanwhile.
 
-An Update-DR of MBIST_CMD is ignored, held command included, in the
-following cases:
-
-- while the previous handshake is pending (MBIST_STATUS bit 2 high)
-- when start is 1, all is 0 and macro is 15
+An Update-DR of MBIST_CMD is ignored, held command included, while the
+previous handshake is pending (MBIST_STATUS bit 2 high). A command with
+start at 1, all at 0 and macro 15 is loaded but raises no request.
 
 A request that reaches the core while a run is in progress is
 acknowledged and discarded, and the run in progress continues.

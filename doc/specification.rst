@@ -205,9 +205,12 @@ a flush.
 
 The reader starts a block when the allocator has finished that block's
 map and the reader has issued every read of the previous block. It reads
-the coefficients in order, with the bin's map entry for each. The first
-read of a block comes at most 768 cycles after that block's last FFT
-output. An assertion in the RTL checks this for every block.
+the coefficients in order, with the bin's map entry for each. With
+``code_ready`` high, the first read of a block comes at most 768 cycles
+after that block's last FFT output. An assertion in the RTL checks this
+for every block that follows a period without back-pressure. Under
+back-pressure the reader falls behind, and the interlock of Section 5.3
+protects the unread coefficients instead.
 
 5.3 Interlock
 -------------
@@ -277,12 +280,26 @@ of one component of one real segment.
 6.4 Cycle budget
 ----------------
 
-The allocator's phases are counted from the block's last FFT output. The
-readout takes 128 cycles plus its pipeline, each of the nine search
-iterations takes 256/ALLOC_LANES cycles plus its pipeline, and the map
-pass 256 cycles plus its pipeline. At 8 lanes and about six cycles of
-pipeline a phase the total is 134 + 9·38 + 262 = 738 cycles, against the
-768 allowed. The measured figures are in the verification record.
+The allocator's phases are counted from the block's last FFT output in
+the next table, for the two lane counts that the design accepts. The
+power unit's last write and ``sums_ready`` take the first five cycles.
+
+=======================================  ============  =============
+Phase                                    8 lanes       16 lanes
+=======================================  ============  =============
+Last sum written, ``sums_ready``         5             5
+Power readout and log2                   132           132
+Load of the first trial                  1             1
+Nine search iterations                   9 x 36        9 x 20
+Map pass                                 258           258
+Total against 768                        720           576
+=======================================  ============  =============
+
+Each search iteration takes 256/ALLOC_LANES cycles and four of pipeline.
+The level array is a ring of 128 rows, each holding bins q and q + 128,
+that turns one row a cycle while the allocator is busy. Each pair of lanes
+reads a fixed row of the ring, so every 256/ALLOC_LANES cycles present
+every bin once and no select multiplexer is needed.
 
 The block's budget is the applied BUDGET setting when the allocator
 starts on the block.

@@ -144,7 +144,6 @@ module tbaq
 
     // allocator result
     logic        alloc_done;
-    logic        alloc_busy;
     logic [15:0] hdr_index;
     logic [16:0] hdr_budget;
     logic [8:0]  hdr_k;
@@ -335,7 +334,7 @@ module tbaq
         .map_rd_addr    (map_rd_addr),
         .map_rd_data    (map_rd_data),
         .alloc_done     (alloc_done),
-        .alloc_busy     (alloc_busy),
+        .alloc_busy     (),
         .hdr_index      (hdr_index),
         .hdr_budget     (hdr_budget),
         .hdr_k          (hdr_k),
@@ -450,8 +449,8 @@ module tbaq
     // read data of every macro port, in BIST macro order, zero-extended to 64 bits
     assign bist_rdata_a_all = {
         buf_bist_rdata,
-        16'd0, map_bist_rdata[31:16],
-        16'd0, map_bist_rdata[15:0],
+        48'd0, map_bist_rdata[31:16],
+        48'd0, map_bist_rdata[15:0],
         32'd0, power_bist_rdata_a[63:32],
         32'd0, power_bist_rdata_a[31:0],
         32'd0, fft_bist_rdata_a[95:64],

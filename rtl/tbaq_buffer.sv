@@ -53,7 +53,7 @@ module tbaq_buffer
     localparam int PREFETCH_DEPTH = 8;
     localparam int ENTRY_WIDTH    = 40;
 
-    localparam logic [3:0]  FULL_LEAD       = 4'd8;
+    localparam logic [3:0]  AHEAD_LIMIT       = 4'd8;
     localparam logic [3:0]  PREFETCH_LIMIT  = 4'(PREFETCH_DEPTH - 2);
     localparam logic [9:0]  MACRO_LAST_COEF = 10'd1023;
     localparam logic [8:0]  MACRO_LAST_WORD = 9'd511;
@@ -91,35 +91,35 @@ module tbaq_buffer
     // Interlock
     // ==================================================================
 
-    // The lead counts macros that the writer has reserved less macros that the
+    // The writer is counted ahead by the macros it has reserved less those the
     // reader has left. At 8 the next reservation would land in a macro whose
     // earlier block is still unread. Reservations are taken at the advance, ahead
     // of the FFT latency, so the decision never lags the write.
     logic [9:0] reserve_offset;
-    logic [3:0] macro_lead;
+    logic [3:0] macros_ahead;
     logic       reserve;
     logic       writer_enters_macro;
     logic       reader_leaves_macro;
 
     assign reserve             = adv & fft_next_valid;
     assign writer_enters_macro = reserve & (reserve_offset == MACRO_LAST_COEF);
-    assign adv_allow           = ~(fft_next_valid & (macro_lead == FULL_LEAD));
+    assign adv_allow           = ~(fft_next_valid & (macros_ahead == AHEAD_LIMIT));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reserve_offset <= '0;
-            macro_lead     <= '0;
+            macros_ahead     <= '0;
         end else if (clear) begin
             reserve_offset <= '0;
-            macro_lead     <= '0;
+            macros_ahead     <= '0;
         end else begin
             if (reserve) begin
                 reserve_offset <= reserve_offset + 10'd1;
             end
             if (writer_enters_macro && !reader_leaves_macro) begin
-                macro_lead <= macro_lead + 4'd1;
+                macros_ahead <= macros_ahead + 4'd1;
             end else if (reader_leaves_macro && !writer_enters_macro) begin
-                macro_lead <= macro_lead - 4'd1;
+                macros_ahead <= macros_ahead - 4'd1;
             end
         end
     end
@@ -214,18 +214,20 @@ module tbaq_buffer
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            map_rd_en <= 1'b0;
+            map_rd_en  <= 1'b0;
+            map_rd_sel <= 1'b0;
         end else if (clear) begin
-            map_rd_en <= 1'b0;
+            map_rd_en  <= 1'b0;
+            map_rd_sel <= 1'b0;
         end else begin
-            map_rd_en <= issue_word | issue_odd;
+            map_rd_en  <= issue_word | issue_odd;
+            map_rd_sel <= read_half;
         end
     end
 
     // Bin of a coefficient is its bit-reversed position in the segment
     always_ff @(posedge clk) begin
         if (issue_word || issue_odd) begin
-            map_rd_sel <= read_half;
             for (int i = 0; i < 8; i++) begin
                 map_rd_addr[i] <= read_position[7-i];
             end
@@ -508,14 +510,14 @@ module tbaq_buffer
     // Prefetch FIFO
     // ==================================================================
 
-    logic [63:0]            selected_word;
+    logic [47:0]            selected_word;
     logic [23:0]            selected_coefficient;
     logic [ENTRY_WIDTH-1:0] prefetch_head;
     logic                   prefetch_not_empty;
     logic [3:0]             prefetch_count;
     logic [11:0]            output_index;
 
-    assign selected_word        = macro_rdata[tag_slot[2]];
+    assign selected_word        = macro_rdata[tag_slot[2]][47:0];
     assign selected_coefficient = tag_odd[2] ? selected_word[47:24] : selected_word[23:0];
 
     tbaq_fifo #(
@@ -557,17 +559,32 @@ module tbaq_buffer
     // Checks
     // ==================================================================
 
+    // Back-pressure delays every later block by as much as it held the reader,
+    // so the window is checked only while the stream has run free since the
+    // reader last drained.
     logic [11:0] write_expected;
     logic [9:0]  window_age;
+    logic        window_exempt;
+    logic        reader_drained;
+
+    assign reader_drained = ~read_active & (blocks_ready == 2'd0) & (prefetch_reserved == 4'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_expected <= '0;
             window_age     <= '0;
+            window_exempt  <= 1'b0;
         end else if (clear) begin
             write_expected <= '0;
             window_age     <= '0;
+            window_exempt  <= 1'b0;
         end else begin
+            if (rd_valid && !rd_ready) begin
+                window_exempt <= 1'b1;
+            end else if (reader_drained) begin
+                window_exempt <= 1'b0;
+            end
+
             if (fft_valid) begin
                 write_expected <= write_expected + 12'd1;
             end
@@ -578,19 +595,19 @@ module tbaq_buffer
             end else if (window_age != 10'd0) begin
                 window_age <= window_age + 10'd1;
             end
-        end
-    end
 
-    always_ff @(posedge clk) begin
-        if (rst_n && !clear) begin
             // Window from a block's last FFT output to its first buffer read
-            assert (window_age <= 10'(WINDOW_CYCLES));
+            assert (window_exempt || window_age <= 10'(WINDOW_CYCLES));
+
             // FFT output arrives in whole blocks in coefficient order
             assert (!fft_valid || fft_index == write_expected);
             assert (!fft_valid || fft_last == (fft_index == BLOCK_LAST_COEF));
+
             // Writer never enters a macro that the reader still needs
-            assert (!(reserve && macro_lead == FULL_LEAD));
+            assert (!(reserve && macros_ahead == AHEAD_LIMIT));
             assert ((write_here & read_here) == 8'd0);
+
+            // Ready count and prefetch accounting
             assert (!(alloc_done && blocks_ready == 2'd2 && !block_start));
             assert (prefetch_count <= prefetch_reserved);
         end

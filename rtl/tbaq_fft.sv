@@ -50,7 +50,7 @@ module tbaq_fft (
 
     // Each counter gives the in-segment position of the element at one
     // point of the pipeline, so control bits come straight from flops.
-    // Counter k runs OFFSET[k] advances behind the input position.
+    // Counter k runs offset(k) advances behind the input position.
     localparam int STAGE_1     = 0;
     localparam int STAGE_2     = 1;
     localparam int EXPONENT_0  = 2;
@@ -64,28 +64,30 @@ module tbaq_fft (
     localparam int STAGE_8     = 10;
     localparam int COUNTERS    = 11;
 
-    localparam logic [7:0] OFFSET [COUNTERS] = '{
-        8'd0,      // stage 1 input
-        8'd129,    // stage 2 input
-        8'd192,    // twiddle 0 exponent, one ahead of its factor
-        8'd196,    // stage 3 input
-        8'd229,    // stage 4 input
-        8'd244,    // twiddle 1 exponent
-        8'd248,    // stage 5 input
-        8'd1,      // stage 6 input, 257 modulo 256
-        8'd4,      // twiddle 2 exponent, 260 modulo 256
-        8'd8,      // stage 7 input, 264 modulo 256
-        8'd11      // stage 8 input, 267 modulo 256
-    };
+    function automatic logic [7:0] offset(input int k);
+        case (k)
+            STAGE_1:    offset = 8'd0;
+            STAGE_2:    offset = 8'd129;
+            EXPONENT_0: offset = 8'd192;    // one advance ahead of its factor
+            STAGE_3:    offset = 8'd196;
+            STAGE_4:    offset = 8'd229;
+            EXPONENT_1: offset = 8'd244;
+            STAGE_5:    offset = 8'd248;
+            STAGE_6:    offset = 8'd1;      // 257 modulo 256
+            EXPONENT_2: offset = 8'd4;
+            STAGE_7:    offset = 8'd8;
+            default:    offset = 8'd11;
+        endcase
+    endfunction
 
     logic [7:0] position_q [COUNTERS];
 
     for (genvar k = 0; k < COUNTERS; k++) begin : g_position
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                position_q[k] <= 8'd0 - OFFSET[k];
+                position_q[k] <= 8'd0 - offset(k);
             end else if (clear || restart) begin
-                position_q[k] <= 8'd0 - OFFSET[k];
+                position_q[k] <= 8'd0 - offset(k);
             end else if (adv) begin
                 position_q[k] <= position_q[k] + 8'd1;
             end
@@ -155,10 +157,10 @@ module tbaq_fft (
             .rst_n      (rst_n),
             .clear      (clear),
             .adv        (adv),
-            .feed_re    (feed_re[2*m]),
-            .feed_im    (feed_im[2*m]),
-            .delay_re   (delay_re[2*m]),
-            .delay_im   (delay_im[2*m]),
+            .feed_re    (feed_re[m]),
+            .feed_im    (feed_im[m]),
+            .delay_re   (delay_re[m]),
+            .delay_im   (delay_im[m]),
             .write_en   (write_en[m]),
             .write_addr (write_addr[m]),
             .write_data (write_data[m]),
@@ -274,6 +276,7 @@ module tbaq_fft (
     logic [11:0] stage_in_im  [8];
     logic [11:0] stage_out_re [8];
     logic [11:0] stage_out_im [8];
+    logic [12:0] stage_sum    [4];
 
     assign stage_in_re[0] = {{4{adv_i[7]}}, adv_i};
     assign stage_in_im[0] = {{4{adv_q[7]}}, adv_q};
@@ -300,7 +303,9 @@ module tbaq_fft (
         assign stage_in_re[SECOND] = stage_out_re[FIRST];
         assign stage_in_im[SECOND] = stage_out_im[FIRST];
 
-        tbaq_fft_bf2ii u_bf2ii (
+        tbaq_fft_bf2ii #(
+            .SUM_OUTPUT (p < 2)
+        ) u_bf2ii (
             .clk         (clk),
             .adv         (adv),
             .second_half (position_q[p == 0 ? STAGE_2 : p == 1 ? STAGE_4 : p == 2 ? STAGE_6 : STAGE_8][HALF-1]),
@@ -312,16 +317,28 @@ module tbaq_fft (
             .feed_re     (feed_re[SECOND]),
             .feed_im     (feed_im[SECOND]),
             .out_re      (stage_out_re[SECOND]),
-            .out_im      (stage_out_im[SECOND])
+            .out_im      (stage_out_im[SECOND]),
+            .out_sum     (stage_sum[p])
         );
 
-        if (p < 3) begin : g_twiddle
+        if (p < 2) begin : g_twiddle
             tbaq_fft_twiddle #(
                 .PAIR (p)
             ) u_twiddle (
                 .clk      (clk),
                 .adv      (adv),
-                .position (position_q[p == 0 ? EXPONENT_0 : p == 1 ? EXPONENT_1 : EXPONENT_2]),
+                .position (position_q[p == 0 ? EXPONENT_0 : EXPONENT_1]),
+                .in_re    (stage_out_re[SECOND]),
+                .in_im    (stage_out_im[SECOND]),
+                .in_sum   (stage_sum[p]),
+                .out_re   (stage_in_re[SECOND+1]),
+                .out_im   (stage_in_im[SECOND+1])
+            );
+        end else if (p == 2) begin : g_twiddle_constant
+            tbaq_fft_twiddle_constant u_twiddle (
+                .clk      (clk),
+                .adv      (adv),
+                .position (position_q[EXPONENT_2][3:0]),
                 .in_re    (stage_out_re[SECOND]),
                 .in_im    (stage_out_im[SECOND]),
                 .out_re   (stage_in_re[SECOND+1]),

@@ -3,7 +3,9 @@
 // Saturating butterfly with minus-j rotation
 // ======================================================================
 
-module tbaq_fft_bf2ii (
+module tbaq_fft_bf2ii #(
+    parameter bit SUM_OUTPUT = 1'b0
+) (
     input  logic        clk,
     input  logic        adv,
     input  logic        second_half,
@@ -15,7 +17,8 @@ module tbaq_fft_bf2ii (
     output logic [11:0] feed_re,
     output logic [11:0] feed_im,
     output logic [11:0] out_re,
-    output logic [11:0] out_im
+    output logic [11:0] out_im,
+    output logic [12:0] out_sum
 );
 
     localparam logic [11:0] MOST_POSITIVE = 12'h7ff;
@@ -32,6 +35,8 @@ module tbaq_fft_bf2ii (
     logic [11:0] sum_im_sat;
     logic [11:0] diff_re_sat;
     logic [11:0] diff_im_sat;
+    logic [11:0] next_re;
+    logic [11:0] next_im;
 
     // Multiply by minus j
     assign negated_re = (in_re == MOST_NEGATIVE) ? MOST_POSITIVE : 12'd0 - in_re;
@@ -55,11 +60,25 @@ module tbaq_fft_bf2ii (
     assign feed_im = second_half ? diff_im_sat : in_im;
 
     // Stage register
+    assign next_re = second_half ? sum_re_sat : delay_re;
+    assign next_im = second_half ? sum_im_sat : delay_im;
+
     always_ff @(posedge clk) begin
         if (adv) begin
-            out_re <= second_half ? sum_re_sat : delay_re;
-            out_im <= second_half ? sum_im_sat : delay_im;
+            out_re <= next_re;
+            out_im <= next_im;
         end
+    end
+
+    // Sum of the parts for the twiddle's shared product, one stage ahead
+    if (SUM_OUTPUT) begin : g_sum
+        always_ff @(posedge clk) begin
+            if (adv) begin
+                out_sum <= {next_re[11], next_re} + {next_im[11], next_im};
+            end
+        end
+    end else begin : g_no_sum
+        assign out_sum = 13'd0;
     end
 
 endmodule

@@ -11,6 +11,7 @@ module tbaq_fft_twiddle #(
     input  logic [7:0]  position,
     input  logic [11:0] in_re,
     input  logic [11:0] in_im,
+    input  logic [12:0] in_sum,
     output logic [11:0] out_re,
     output logic [11:0] out_im
 );
@@ -29,8 +30,11 @@ module tbaq_fft_twiddle #(
     logic [7:0]  exponent_q;
     logic [11:0] rom_re;
     logic [11:0] rom_im;
+    logic [11:0] factor_sum_next;
+    logic [11:0] factor_difference_next;
     logic [11:0] factor_re_q;
-    logic [11:0] factor_im_q;
+    logic [11:0] factor_sum_q;
+    logic [11:0] factor_difference_q;
 
     // The exponent is formed one advance ahead of its factor, which lines up
     // with the element entering the input register, to keep the table off
@@ -45,51 +49,72 @@ module tbaq_fft_twiddle #(
         .factor_im (rom_im)
     );
 
+    // Three-multiplication form of the complex product
+    assign factor_sum_next        = rom_re + rom_im;
+    assign factor_difference_next = rom_im - rom_re;
+
     always_ff @(posedge clk) begin
         if (adv) begin
-            exponent_q  <= exponent_next;
-            factor_re_q <= rom_re;
-            factor_im_q <= rom_im;
+            exponent_q          <= exponent_next;
+            factor_re_q         <= rom_re;
+            factor_sum_q        <= factor_sum_next;
+            factor_difference_q <= factor_difference_next;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage A, partial products
+    // Stage A, products
     // ------------------------------------------------------------------
 
-    // Each factor is split into a signed upper and an unsigned lower six bits
-    logic signed [11:0] x_re;
-    logic signed [11:0] x_im;
-    logic signed [5:0]  w_re_high;
-    logic signed [5:0]  w_im_high;
-    logic signed [6:0]  w_re_low;
-    logic signed [6:0]  w_im_low;
-    logic signed [17:0] re_re_high_q;
-    logic signed [17:0] re_re_low_q;
-    logic signed [17:0] im_im_high_q;
-    logic signed [17:0] im_im_low_q;
-    logic signed [17:0] re_im_high_q;
-    logic signed [17:0] re_im_low_q;
-    logic signed [17:0] im_re_high_q;
-    logic signed [17:0] im_re_low_q;
+    // Every result before rounding lies within 2048 * 1448 of zero, so the
+    // products are kept modulo 2^23. The rounding half is added to the
+    // shared product.
+    localparam int                 PRODUCT_WIDTH = 23;
+    localparam logic [22:0]        ROUNDING      = 23'd512;
 
-    assign x_re      = in_re;
-    assign x_im      = in_im;
-    assign w_re_high = factor_re_q[11:6];
-    assign w_im_high = factor_im_q[11:6];
-    assign w_re_low  = {1'b0, factor_re_q[5:0]};
-    assign w_im_low  = {1'b0, factor_im_q[5:0]};
+    logic [22:0] shared_product;
+    logic [22:0] re_product;
+    logic [22:0] im_product;
+    logic [22:0] shared_product_q;
+    logic [22:0] re_product_q;
+    logic [22:0] im_product_q;
+
+    // wr (xr + xi) + 1/2
+    tbaq_fft_multiplier #(
+        .DATA_WIDTH    (13),
+        .PRODUCT_WIDTH (PRODUCT_WIDTH),
+        .ADDEND        (ROUNDING)
+    ) u_shared (
+        .data    (in_sum),
+        .factor  (factor_re_q),
+        .product (shared_product)
+    );
+
+    // xr (wi - wr)
+    tbaq_fft_multiplier #(
+        .DATA_WIDTH    (12),
+        .PRODUCT_WIDTH (PRODUCT_WIDTH)
+    ) u_re (
+        .data    (in_re),
+        .factor  (factor_difference_q),
+        .product (re_product)
+    );
+
+    // xi (wr + wi)
+    tbaq_fft_multiplier #(
+        .DATA_WIDTH    (12),
+        .PRODUCT_WIDTH (PRODUCT_WIDTH)
+    ) u_im (
+        .data    (in_im),
+        .factor  (factor_sum_q),
+        .product (im_product)
+    );
 
     always_ff @(posedge clk) begin
         if (adv) begin
-            re_re_high_q <= x_re * w_re_high;
-            re_re_low_q  <= x_re * w_re_low;
-            im_im_high_q <= x_im * w_im_high;
-            im_im_low_q  <= x_im * w_im_low;
-            re_im_high_q <= x_re * w_im_high;
-            re_im_low_q  <= x_re * w_im_low;
-            im_re_high_q <= x_im * w_re_high;
-            im_re_low_q  <= x_im * w_re_low;
+            shared_product_q <= shared_product;
+            re_product_q     <= re_product;
+            im_product_q     <= im_product;
         end
     end
 
@@ -97,37 +122,23 @@ module tbaq_fft_twiddle #(
     // Stage B, sum, round and saturate
     // ------------------------------------------------------------------
 
-    logic [18:0]        high_re;
-    logic [18:0]        high_im;
-    logic [18:0]        low_re;
-    logic [18:0]        low_im;
-    logic signed [24:0] total_re;
-    logic signed [24:0] total_im;
-    logic signed [24:0] shifted_re;
-    logic signed [24:0] shifted_im;
+    logic [12:0] shifted_re;
+    logic [12:0] shifted_im;
 
-    assign high_re = {re_re_high_q[17], re_re_high_q} - {im_im_high_q[17], im_im_high_q};
-    assign high_im = {re_im_high_q[17], re_im_high_q} + {im_re_high_q[17], im_re_high_q};
-    assign low_re  = {re_re_low_q[17], re_re_low_q} - {im_im_low_q[17], im_im_low_q};
-    assign low_im  = {re_im_low_q[17], re_im_low_q} + {im_re_low_q[17], im_re_low_q};
-
-    // Round half up at 1/1024
-    assign total_re   = {high_re, 6'd0} + {{6{low_re[18]}}, low_re} + 25'sd512;
-    assign total_im   = {high_im, 6'd0} + {{6{low_im[18]}}, low_im} + 25'sd512;
-    assign shifted_re = total_re >>> 10;
-    assign shifted_im = total_im >>> 10;
+    assign shifted_re = 13'((shared_product_q - im_product_q) >> 10);
+    assign shifted_im = 13'((shared_product_q + re_product_q) >> 10);
 
     always_ff @(posedge clk) begin
         if (adv) begin
-            if (shifted_re[24:11] == {14{shifted_re[11]}}) begin
+            if (shifted_re[12] == shifted_re[11]) begin
                 out_re <= shifted_re[11:0];
             end else begin
-                out_re <= shifted_re[24] ? MOST_NEGATIVE : MOST_POSITIVE;
+                out_re <= shifted_re[12] ? MOST_NEGATIVE : MOST_POSITIVE;
             end
-            if (shifted_im[24:11] == {14{shifted_im[11]}}) begin
+            if (shifted_im[12] == shifted_im[11]) begin
                 out_im <= shifted_im[11:0];
             end else begin
-                out_im <= shifted_im[24] ? MOST_NEGATIVE : MOST_POSITIVE;
+                out_im <= shifted_im[12] ? MOST_NEGATIVE : MOST_POSITIVE;
             end
         end
     end

@@ -56,6 +56,10 @@ module tbaq_fifo #(
             end else if (pop && !push) begin
                 count <= count - COUNT_ONE;
             end
+
+            // Overflow and underflow
+            assert (!(push && !pop && count == COUNT_WIDTH'(DEPTH)));
+            assert (!(pop && count == '0));
         end
     end
 
@@ -71,13 +75,5 @@ module tbaq_fifo #(
 
     assign head_data = entry[read_ptr];
     assign not_empty = (count != '0);
-
-    // Overflow and underflow
-    always_ff @(posedge clk) begin
-        if (rst_n && !clear) begin
-            assert (!(push && !pop && count == COUNT_WIDTH'(DEPTH)));
-            assert (!(pop && count == '0));
-        end
-    end
 
 endmodule

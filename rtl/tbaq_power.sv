@@ -297,11 +297,6 @@ module tbaq_power (
     // ==================================================================
 
     // The readout only touches the finished macro
-    property readout_apart;
-        @(posedge clk) disable iff (!rst_n || clear)
-            rd_en |-> !(accumulate_read[read_sel] || accumulate_write[read_sel]);
-    endproperty
-
-    assert property (readout_apart);
+    assert property (@(posedge clk) clear || !rd_en || !(accumulate_read[read_sel] || accumulate_write[read_sel]));
 
 endmodule
