@@ -69,8 +69,8 @@ module tbaq_fft_twiddle #(
     // Every result before rounding lies within 2048 * 1448 of zero, so the
     // products are kept modulo 2^23. The rounding half is added to the
     // shared product.
-    localparam int                 PRODUCT_WIDTH = 23;
-    localparam logic [22:0]        ROUNDING      = 23'd512;
+    localparam int          PRODUCT_WIDTH = 23;
+    localparam logic [22:0] ROUNDING      = 23'd512;
 
     logic [22:0] shared_product;
     logic [22:0] re_product;
