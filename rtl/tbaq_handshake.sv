@@ -84,7 +84,10 @@ module tbaq_handshake #(
 
     assign load = request_sync ^ acknowledge;
 
-    // Load the held data only on the synchronized toggle
+    // Load the held data only on the synchronized toggle. The clear comes
+    // through another synchronizer and may be seen a cycle before or after
+    // the toggle, so load wins and the clear repeats every cycle, which
+    // gives the same contents in either order.
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
             acknowledge  <= 1'b0;
