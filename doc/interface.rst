@@ -11,8 +11,12 @@ Tickhill-TBAQ interface
 ========
 
 The block's ports are listed below by interface. Every input is sampled
-on the rising edge of its clock, and every output is driven from a
-register of its clock, ``irq`` included.
+on the rising edge of its clock. Every output is driven from a register
+of its clock, ``irq`` included, except ``hrdata``, which is a multiplexer
+of registers selected by a registered address. On both valid/ready ports
+a transfer takes place in a cycle in which valid and ready are both
+high, and an offered word (``code_data`` with ``code_last``) stays
+unchanged until it is taken.
 
 ================  =====  =====  ======  ====================================================
 Port              Dir    Width  Clock   Function
@@ -53,7 +57,8 @@ a word transfer to an address that is not word aligned, gets the two-cycle
 ERROR response (``hreadyout`` low with ``hresp`` high, then both high) and
 has no effect. A transfer may start in the second cycle of an ERROR
 response. ``htrans`` IDLE and BUSY get OKAY and have no effect. Addresses
-that no register uses read as zero and ignore writes. Write data is taken
+that no register uses read as zero and ignore writes, and register bits
+that the table does not list read as zero. Write data is taken
 in the data phase. Read data is driven in the data phase from registers,
 so a read of IRQ_ENABLE or IRQ_STATUS that directly follows a write to it
 returns the new value.
@@ -66,7 +71,7 @@ Offset   Name          Access  Reset        Bits
 =======  ============  ======  ===========  ========================================================
 0x000    ID            RO      0x7BAA0100   Block identifier
 0x004    CONTROL       RW      0            [0] enable, [1] flush (write 1, reads 0), [2] clear (write 1, reads 0)
-0x008    BUDGET        RW      65536        [16:0] code bits per block, 0 to 65,536; larger values are stored as 65,536
+0x008    BUDGET        RW      65536        [16:0] code bits per block; a written word above 65,536 is stored as 65,536
 0x00C    LINE_LENGTH   RW      256          [15:0] samples per range line, 0 means 65,536
 0x010    STATUS        RO      0            see Section 2.2
 0x014    IRQ_ENABLE    RW      0            [0] block done, [1] framing error, [2] flush done
