@@ -1,0 +1,161 @@
+# ======================================================================
+# settings.tcl
+# Flow settings by stage
+# ======================================================================
+
+set design       tbaq
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+} else {
+    set build_dir $project_root/build/flow
+}
+set report_dir $build_dir/reports
+
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+} else {
+    set threads 8
+}
+
+# ======================================================================
+# Kit views
+# ======================================================================
+
+set kit_root   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef   $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef   $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+set cell_lib(slow) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ)  $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# SRAM macros by master, with the corner suffix of their Liberty views
+set macro_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(typ)  typ_1p20V_25C
+set macro_corner(fast) fast_1p32V_m55C
+
+set macro_lefs {}
+foreach master $macro_masters {
+    lappend macro_lefs $kit_root/sg13g2_sram/lef/$master.lef
+}
+
+proc macro_libs {corner} {
+    global kit_root macro_masters macro_corner
+    set libs {}
+    foreach master $macro_masters {
+        lappend libs $kit_root/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+    }
+    return $libs
+}
+
+# Cells never chosen by mapping or repair: clock gates and the hold latch are
+# instantiated by hand, delay cells are kept for hold repair, and the probe,
+# antenna and double-drive flop cells serve other purposes.
+set dont_use_cells {
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_sighold
+    sg13g2_dfrbp_2
+    sg13g2_antennanp
+}
+set synth_dont_use [concat $dont_use_cells {
+    sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1
+    sg13g2_sdfbbp_1
+    sg13g2_sdfrbp_1
+    sg13g2_sdfrbp_2
+    sg13g2_sdfrbpq_1
+    sg13g2_sdfrbpq_2
+}]
+
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low  {sg13g2_tielo L_LO}
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# ABC's delay target sits below the core period, because placement, the
+# derates and the scan multiplexer still take their share of it.
+set abc_target_ps   7000
+set abc_driver_cell sg13g2_buf_4
+set abc_load_ff     20.0
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+set scan_chain_count 16
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+set aspect_ratio        1.6
+set target_utilization  0.53
+set site_name           CoreSite
+set site_width          0.48
+set row_height          3.78
+
+# Macro halo on every side, and the channel widths from macro edge to edge
+set macro_halo          10.0
+set pin_channel_min     80.0
+set back_channel_min    40.0
+set upright_channel_min 80.0
+
+# North-east keep-out for the chip's process and temperature monitor
+set keepout_size        160.0
+set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Ports by edge
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+set power_net  VDD
+set ground_net VSS
+
+# Horizontal Metal5 straps over each macro, crossing its Metal4 supply pins
+set strap_m5_width   2.2
+set strap_m5_pitch   50.0
+set strap_m5_offset  10.0
+
+# Vertical TopMetal1 straps in VDD and VSS pairs, one pair every twentieth of the width
+set strap_tm1_width  5.0
+
+# Block supply pins on TopMetal1 at mid-height, at these fractions of the width
+set supply_pin_fractions {0.1 0.3 0.5 0.7 0.9}
+set supply_pin_height    20.0
+set supply_pin_gap       10.0
+
+# ======================================================================
+# Routing layers
+# ======================================================================
+
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set clock_layer_min  Metal3
+set clock_layer_max  Metal5
+
+# Global-route capacity held back per layer
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+set place_density     0.60
+set place_pad_global  0
+set place_pad_detail  0
+set max_fanout        8
