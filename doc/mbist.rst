@@ -102,17 +102,22 @@ flag (MBIST_STATUS bit 2) in bit 6, so the command can be read back.
 3.2 Starting a run
 ------------------
 
-At Update-DR the TAP takes bits 5:0 as the held command and, when start
-is 1, raises a request to ``clk``. The core acknowledges the request and
-starts the run in the same ``clk`` cycle. The TAP drops its request when
-it sees the acknowledge, and the handshake is complete when the core has
-dropped the acknowledge and the TAP has seen it low. The handshake takes
-at most 8 ``tck`` cycles from Update-DR at the stated clock rates, and
-MBIST_STATUS bit 2 is high meanwhile.
+At Update-DR the TAP takes bits 5:0 as the held command. When start is
+1, it also copies them into the request register, which only a later
+start changes, and raises a request to ``clk``. The request register is
+the command that crosses to the core. The core acknowledges the request
+and starts the run in the same ``clk`` cycle. The TAP drops its request
+when it sees the acknowledge, and the handshake is complete when the core
+has dropped the acknowledge and the TAP has seen it low. The handshake
+takes at most 8 ``tck`` cycles from Update-DR at the stated clock rates,
+and MBIST_STATUS bit 2 is high meanwhile.
 
 An Update-DR of MBIST_CMD is ignored, held command included, while the
-previous handshake is pending (MBIST_STATUS bit 2 high). A command with
-start at 1, all at 0 and macro 15 is loaded but raises no request.
+previous handshake is pending (MBIST_STATUS bit 2 high). An Update-DR
+with start at 1, all at 0 and macro 15 names no macro and is ignored in
+the same way. In both cases no request is raised, and a following
+Capture-DR reads the earlier held command. A command with start at 0 is
+always loaded, macro 15 included.
 
 A request that reaches the core while a run is in progress is
 acknowledged and discarded, and the run in progress continues.
@@ -418,7 +423,37 @@ while it is in reset or in the first cycles after the release is
 acknowledged and discarded, so a command in flight at a core reset never
 starts a run later.
 
-``rst_tap_n`` resets the TAP and clears its request. A run in progress
-finishes and its results can be read afterwards. A request that the core
-has already seen at the TAP reset starts its run, and one that it has not
-yet seen is dropped.
+``rst_tap_n`` follows the fall of ``trst_n`` at once. It resets the TAP,
+clears the held command and lowers the request. It does not clear the
+request register, so a request that the core takes after the TAP reset
+runs the command that was shifted in. A run in progress finishes and its
+results can be read afterwards.
+
+The core takes a request once its synchronizer has sampled it high, even
+when the request has been lowered since. The request reaches the
+synchronizer at most 8.333 ns after the rising ``tck`` edge that leaves
+Update-DR, and a request held there for a whole ``clk`` cycle is always
+sampled high. The outcome therefore depends on the time t from that edge
+to the fall of ``trst_n``, as the next table shows.
+
+=====================  =========================================================
+t                      Outcome
+=====================  =========================================================
+Below 0                No request is raised and the command is dropped
+0 to 16.7 ns           The command runs as shifted in, or is dropped
+16.7 ns and above      The command runs as shifted in
+=====================  =========================================================
+
+A request taken in this way is treated like any other, so it is
+discarded while a run is in progress (Section 3.2) or while the core is
+in reset (see above). A run never tests a macro other than the commanded
+one. In RTL simulation, which has no wire delay, the command runs
+exactly when a rising edge of ``clk`` lies after the Update-DR edge and
+before the fall of ``trst_n``, so the outcome changes once, from dropped
+to run, as t rises.
+
+After the TAP reset, MBIST_STATUS bit 2 reads 0 at once. The core has
+taken or dropped the request, and lowered its acknowledge, within
+41.7 ns of the fall of ``trst_n``. This is less than the minimum length
+of ``trst_n`` (100 ns), so the next command never meets a request still
+in flight.

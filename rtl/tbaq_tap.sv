@@ -103,8 +103,9 @@ module tbaq_tap (
     // Command handshake
     // ------------------------------------------------------------------
 
-    logic pending;
-    logic results_valid;
+    logic [5:0] command_loaded;
+    logic       pending;
+    logic       results_valid;
 
     assign pending       = request || acknowledge;
     assign results_valid = done && !pending;
@@ -137,7 +138,7 @@ module tbaq_tap (
         if (select_idcode) begin
             dr_capture[31:0] = IDCODE;
         end else if (select_command) begin
-            dr_capture[6:0] = {pending, command};
+            dr_capture[6:0] = {pending, command_loaded};
         end else if (select_status) begin
             dr_capture = status;
         end
@@ -169,25 +170,38 @@ module tbaq_tap (
     // Command register and request
     // ------------------------------------------------------------------
 
+    // A start of macro 15 alone names no macro, so its Update-DR is
+    // ignored like one made while a handshake is pending
+    logic command_runnable;
     logic command_update;
     logic command_start;
 
-    assign command_update = update_dr && select_command && !pending;
-    assign command_start  = dr[6] && (dr[4] || (dr[3:0] != 4'd15));
+    assign command_runnable = dr[4] || (dr[3:0] != 4'd15);
+    assign command_update   = update_dr && select_command && !pending && (!dr[6] || command_runnable);
+    assign command_start    = command_update && dr[6];
 
     always_ff @(posedge tck or negedge rst_n) begin
         if (!rst_n) begin
-            command <= 6'd0;
-            request <= 1'b0;
+            command_loaded <= 6'd0;
+            request        <= 1'b0;
         end else begin
             if (command_update) begin
-                command <= dr[5:0];
+                command_loaded <= dr[5:0];
             end
-            if (command_update && command_start) begin
+            if (command_start) begin
                 request <= 1'b1;
             end else if (acknowledge) begin
                 request <= 1'b0;
             end
+        end
+    end
+
+    // The copy sent to the core has no reset. A TAP reset that falls while
+    // the core is still synchronizing the request must not change the
+    // command that the core may yet take.
+    always_ff @(posedge tck) begin
+        if (command_start) begin
+            command <= dr[5:0];
         end
     end
 
