@@ -52,3 +52,65 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops before the grid and the chains are stitched by location after placement"
+
+# ======================================================================
+# Structure
+# ======================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock domains"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] decides a transfer"
+
+# ======================================================================
+# Clock-domain crossings
+# ======================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_core.stage1_reg", "u_rst_core.stage2_reg"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_rst_tap.stage1_reg", "u_rst_tap.stage2_reg"]
+modes  = ["func", "mbist"]
+reason = "TAP reset, asserted asynchronously and released through the tck reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.core_alive_reg", "u_ahb.host_alive_reg"]
+reason = "reset state of each side of the AHB handshakes, seen by the other side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.u_config.acknowledge_reg", "u_ahb.u_config.request_reg", "u_ahb.u_status.acknowledge_reg", "u_ahb.u_status.request_reg", "u_test.u_mbist.acknowledge_reg", "u_test.u_mbist.bist_active_reg", "u_test.u_mbist.done_reg", "u_test.u_tap.request_reg"]
+reason = "request and acknowledge toggles and BIST state levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_config.held_data[*]_reg", "u_ahb.u_config.held_valid_reg"]
+reason = "configuration copy held while its request toggle is synchronized into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.u_status.held_data[*]_reg", "u_ahb.u_status.held_valid_reg"]
+reason = "status snapshot held while its request toggle is synchronized into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_test.u_tap.command[*]_reg"]
+reason = "BIST command held while the TAP request is synchronized into clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_test.u_mbist.result_flags[*]_reg", "u_test.u_mbist.result_macro[*]_reg", "u_test.u_mbist.result_pass[*]_reg", "u_test.u_mbist.u_diag.map_a[*]_reg", "u_test.u_mbist.u_diag.map_b[*]_reg"]
+reason = "BIST results held stable while the synchronized done flag is high, and captured by the TAP only then"
