@@ -208,8 +208,10 @@ resolution.
   cycles of the crossing, 88.3 ns after the assertion at most, and they
   reach the core 96.7 ns after it. The core's synchronizers first sample
   at the ``clk`` edge after the release of its reset synchronizer, which
-  comes at least 16.7 ns after ``rst_n`` rises. The reset therefore needs
-  80 ns, and 100 ns is specified.
+  comes at least 16.7 ns after ``rst_n`` rises. The AHB handshakes
+  therefore need 80 ns. The BIST command handshake from ``tck`` needs up
+  to three ``tck`` cycles and two ``clk`` cycles, about 170 ns, to drop a
+  request that the reset interrupted, so 200 ns is specified.
 - ``hresetn``. The core returns its toggles within four ``clk`` cycles
   of the crossing, 41.7 ns after the assertion at most, and they reach
   the fabric side 50 ns after it. The release is synchronous, and the
