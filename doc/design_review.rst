@@ -36,9 +36,9 @@ named in Section 2.
      - A flush acts at once, zero-fills to the block end, and advances
        with zeros until the block's last output has left
        (specification Section 2.3).
-     - Bench case ``flush`` (partial block, exact 4,096 samples, no
-       samples)
-     - Open
+     - Bench run ``flush`` (partial block, exact 4,096 samples, no
+       samples, two flushes back to back)
+     - Passes
    * - R2
      - At 8 bits everywhere, four header words stall the quantizer four
        cycles a block, the reader drifts and the 768-cycle window breaks
@@ -46,16 +46,16 @@ named in Section 2.
      - Medium
      - The packer takes a header word and a code word in one cycle into
        its 8-word FIFO (specification Section 8).
-     - Bench run ``workload`` (21 blocks, ``samples_per_cycle``) and the
-       window assertion in ``tbaq_buffer``
-     - Open
+     - Bench run ``workload`` (21 blocks, ``samples_per_cycle`` 1.0000)
+       and the window assertion in ``tbaq_buffer``
+     - Passes
    * - R3
      - A block flushed at r = 1 is normalized as if 16 segments were real,
        so a third of its coefficients saturate.
      - Medium
      - The scale uses log2 P − log2(r/16) (specification Section 6.3).
-     - Bench case ``flush`` (r = 1 and r = 4) against the model
-     - Open
+     - Bench run ``flush`` (r = 1 and r = 4) against the model
+     - Passes
    * - R4
      - A 5,616-sample line leaves 240 samples of its last segment, which
        are padded only when the next line starts, with a stall and a false
@@ -63,26 +63,26 @@ named in Section 2.
      - Medium
      - Line length register, zero fill right after a line's last sample,
        framing error only for an early line start (Section 2.2).
-     - Bench case ``framing`` (line length 1,000 and 1,500)
-     - Open
+     - Bench run ``framing_stalls`` (line lengths 1,000 and 1,500)
+     - Passes
    * - R5
      - An absolute water-level range misses either a budget of 65,536 at
        low power or a budget below 8,192 at full scale.
      - Medium
      - The level is anchored to the block's largest log2 P
        (Section 6.2).
-     - Bench case ``budgets`` (0, 4,096, 65,536 at full scale and at
+     - Bench run ``budgets`` (0, 4,096, 65,536 at full scale and at
        σ = 20 LSB)
-     - Open
+     - Passes
    * - R6
      - With ``code_ready`` low, an early line start zero-fills past the
        interlock into a macro that the reader has not read.
      - High
      - Every advance, zero fill included, waits on the interlock
        (Section 5.3).
-     - Bench run with long ``code_ready`` stalls, early line starts and a
-       flush
-     - Open
+     - Bench run ``framing_stalls`` (long ``code_ready`` stalls, early
+       line starts and a flush)
+     - Passes
    * - R7
      - ``hresetn`` is released while ``rst_n`` is held, the configuration
        handshake is aborted, and the core later runs disabled while the
@@ -91,9 +91,9 @@ named in Section 2.
      - Either side leaving reset makes the core request a full copy and
        stay disabled until it has one, and settings read back from the
        core (interface Section 2.1).
-     - Bench run ``resets`` (each reset alone, swept over a transfer, both
-       boot orders)
-     - Open
+     - Bench runs ``resets`` and ``reset_sweep`` (each reset alone,
+       swept over a transfer, both boot orders)
+     - Passes
    * - R8
      - With port A writing and port B reading, a stuck ``A_ADDR[3]`` is
        charged to data lines, and ``A_ADDR[k]`` and ``B_ADDR[k]`` faults
@@ -102,9 +102,9 @@ named in Section 2.
      - Each port is tested alone, a cross-port pass separates input from
        output data lines, results are kept per port, and address lines
        are reported as stuck or shorted (BIST section).
-     - Bench run with injected faults on a two-port and a single-port
-       macro
-     - Open
+     - Bench run ``mbist_diag`` (19 injected faults on FFT_D128, MAP_1
+       and BUF_3)
+     - Passes
    * - R9
      - A two-flop release of ``hresetn`` keeps the slave in reset in the
        cycle after release, and the master's first write is lost.
@@ -112,9 +112,9 @@ named in Section 2.
      - ``hresetn`` is used as delivered and timed against ``hclk``.
        ``trst_n`` keeps its synchronizer and the idle cycles are stated
        (interface Section 3).
-     - Bench run ``resets`` (AHB access in the first cycle, TAP access at
-       the first allowed cycle)
-     - Open
+     - Bench run ``resets`` (AHB access in the first cycle, TAP access
+       at the first allowed cycle)
+     - Passes
    * - R10
      - A west column of two-port macros beside two buffer columns needs
        2,332 um against a 2,281 um core, and no buffer pin channel can
@@ -122,15 +122,16 @@ named in Section 2.
      - High
      - South row of FFT macros, buffer block west and centre with a west
        upright channel, east strip for power, maps and control.
-     - Floorplan check script before placement, first global route
-     - Open
+     - ``scripts/check_floorplan.tcl`` before placement, first global
+       route
+     - Fits by 46 um of width; global route not yet run
    * - R11
      - Back edges of back-to-back buffer macros were over 200 um from any
        site, and the corner macro by the keep-out 160 um.
      - High
      - Back channels of at least 40 um, no buffer macro by the keep-out,
        spare clusters placed from the channel geometry.
-     - Spare-cell distance script on every placed database
+     - ``scripts/check_spares.tcl`` on every placed database
      - Open
    * - R12
      - A 40 um pin channel between two 784 um buffer macros was 89% full
@@ -138,8 +139,8 @@ named in Section 2.
      - Medium
      - Pin channels of at least 80 um, BIST multiplexers at the logic
        side, one tie cell for at most eight pins.
-     - Density map of the first placement
-     - Open
+     - Density map of the first placement (``runs/place_1.rst``)
+     - 46 to 62% in every channel
    * - R13
      - The kit's density deck holds the block to the global TopMetal2
        minimum, which only the chip can meet.
@@ -154,24 +155,24 @@ named in Section 2.
      - Medium
      - Capture flop at every read port with nothing between, macro clocks
        about 0.5 ns early, falling-edge launch or hold buffers.
-     - First placed timing at both corners
-     - Open
+     - Placed timing at both corners, then clock tree timing
+     - Hold met after the clock tree
    * - R15
      - A line map for every macro would take about 2,000 flops, and ties
        and spares were not counted.
      - Low
      - One line map for the macro last tested plus a pass vector, ties and
        spares counted in the outline.
-     - First synthesis report by unit
-     - Open
+     - First synthesis report by unit (``runs/synth_cells.rst``)
+     - Measured
    * - R16
      - Line length 1,000 is changed to 1,500 between lines. Applied at the
        next block boundary, it splits the next line at sample 1,000.
      - Medium
      - A new line length is taken when the next line start is accepted
        (Section 2.2).
-     - Bench case ``framing`` (length change in mid-block)
-     - Open
+     - Bench run ``framing_stalls`` (length change in mid-block)
+     - Passes
    * - R17
      - After a flush of block 0 the next block is again block 0 and, with
        the half taken from the block count, overwrites the flushed block
@@ -179,8 +180,8 @@ named in Section 2.
      - High
      - Buffer, power and map selects toggle after every completed block
        and are never restarted by a flush (Sections 4, 5.1).
-     - Bench case ``flush`` (samples right after a flush)
-     - Open
+     - Bench run ``flush`` (samples right after a flush)
+     - Passes
    * - R18
      - A full-scale tone over weak noise at a budget of 65,536 leaves 255
        bins at 4 bits, because eight iterations reach only 15.875 octaves
@@ -188,8 +189,8 @@ named in Section 2.
      - Medium
      - Nine iterations with k from 0 to 511 (Section 6.2), 738 cycles of
        the 768 at 8 lanes.
-     - Bench case ``tone``
-     - Open
+     - Bench run ``tone``
+     - Passes
    * - R19
      - After a reset of ``rst_n`` alone in mid-line, or a line of 1,001
        samples at length 1,000, samples arrive with no line open and the
@@ -197,16 +198,16 @@ named in Section 2.
      - Medium
      - With no line open, samples without a line start are accepted and
        discarded with a framing error (Section 2.2).
-     - Bench cases ``framing`` and ``resets``
-     - Open
+     - Bench runs ``framing_stalls`` and ``resets``
+     - Passes
    * - R20
      - A flush with no block outstanding has no ``code_last`` to raise
        flush done with, so software waiting for it hangs.
      - Medium
      - Flush done is raised at once when no block is outstanding
        (Section 2.3).
-     - Bench case ``flush`` (flush with no samples, second flush)
-     - Open
+     - Bench run ``flush`` (flush with no samples, second flush)
+     - Passes
    * - R21
      - In scan capture all three clocks pulse together, and an ``hclk``
        flop launching handshake data into a ``clk`` flop can race through
@@ -214,11 +215,12 @@ named in Section 2.
      - Medium
      - Capture pulses one clock port at a time, stated in the integration
        notes as a pattern-generation constraint.
-     - Integration notes, Section on scan
-     - Open
+     - Integration notes, Section 4
+     - Stated
 
 2. Status
 =========
 
-The status column is updated with each landing that runs the covering
-test.
+The status column gives the result of the bench runs of
+``signoff run signoff/tbaq.toml --only lock,design,bench`` and of the flow
+runs recorded in ``runs/``, at the commit that last changed this table.

@@ -176,7 +176,7 @@ segment's first sample.
 4. Power estimator
 ==================
 
-Each FFT output's power |X|² = re² + im² (two 12x12 squarers, 24 bits
+Each FFT output's power \|X\|² = re² + im² (two 12x12 squarers, 24 bits
 unsigned) is added to its bin's 32-bit sum P in the active power macro.
 Segment 0 of a block writes without reading. The largest possible sum,
 16·2·2048², is 2²⁷, so P never wraps. The active macro swaps after every
@@ -309,9 +309,9 @@ starts on the block.
 
 For each coefficient the quantizer computes, for I and for Q alone,
 
-  u = min(4095, floor(|x| · (256 + mant(F)) · 2^E))
+  u = min(4095, floor(\|x\| · (256 + mant(F)) · 2^E))
 
-which is |x|·S in units of 1/256 (a right shift for E < 0 truncates). The
+which is \|x\|·S in units of 1/256 (a right shift for E < 0 truncates). The
 code of a component with b bits (b ≥ 1) is its sign (1 for x < 0) in the
 most significant bit and, below it, the magnitude index m (b − 1 bits):
 the number of the level's thresholds t(b, 1) to t(b, 2^(b−1) − 1) that u
