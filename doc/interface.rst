@@ -136,7 +136,7 @@ Bit     Meaning
 0       The core is enabled (applied enable)
 1       The core holds a configuration copy taken since its last reset
         and since the last release of ``hresetn``
-2       A flush is in progress
+2       A flush is in progress, from the command until flush done
 3       A block is outstanding (samples taken and not yet sent)
 4       A framing error has been raised since the last clear (sticky)
 5       The memory BIST owns the macros

@@ -58,13 +58,22 @@ def loose(samples):
 # Cases
 # ----------------------------------------------------------------------
 
+def small(rng, count, amplitude):
+    """Complex samples drawn evenly from -amplitude to amplitude."""
+    i = rng.integers(-amplitude, amplitude + 1, count)
+    q = rng.integers(-amplitude, amplitude + 1, count)
+    return list(zip(i.tolist(), q.tolist()))
+
+
 def case_workload():
     rng = np.random.default_rng(1001)
-    events = [("budget", 65536), ("line_length", 4096)]
-    events += lines(noise(rng, 21 * 4096, 50.0), 4096)
+
+    # Lines of 255 segments end on a segment boundary, so no zero fill stalls the input
+    events = [("budget", 65536), ("line_length", 65280)]
+    events += lines(noise(rng, 21 * 4096, 50.0), 65280)
     events += [("flush",)]
     text = ("21 blocks of complex Gaussian noise (sigma 50 LSB, clipped to 8 bits), "
-            "budget 65536, line length 4096, then a flush")
+            "budget 65536, line length 65280 (a line of 255 segments, then one of 81), then a flush")
     return events, text
 
 
@@ -83,8 +92,24 @@ def case_budgets():
         events += [("budget", budget)]
         events += lines(noise(rng, count, sigma), 256)
         events += [("flush",), ("idle", 40)]
+
+    # Quiet block: three lines of 20 samples from -3 to 3, each zero-filled to its
+    # segment end, so that bins have power sums P of 0 to 7 and up to about 100
+    quiet = np.random.default_rng(1012)
+    events += [("budget", 4096), ("line_length", 20)]
+    for _ in range(3):
+        events += line(small(quiet, 20, 3))
+    events += [("flush",), ("idle", 40)]
+
+    # Silent block: every power sum is zero, so M is 0
+    events += [("budget", 65536)]
+    events += line([(0, 0)] * 20)
+    events += [("flush",), ("idle", 40)]
     text = ("noise at sigma 50 and 20 LSB, each at budgets 0, 4096 and 65536, "
-            "one or two blocks (some with a partial block) and a flush per budget")
+            "one or two blocks (some with a partial block) and a flush per budget, "
+            "then at line length 20 a flushed block of three lines of values from -3 to 3 "
+            "(power sums of 0 to 7 in both halves of the bins) at budget 4096 "
+            "and a flushed block of one line of zeros at budget 65536")
     return events, text
 
 

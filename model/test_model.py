@@ -223,6 +223,28 @@ def test_log_eighths():
         assert tbaq_model.log_eighths(value) == expected, value
 
 
+def test_cases_reach_log_branches():
+    # Both readout ports (bins 0 to 127 and 128 to 255) see P = 0, every P below 8,
+    # where zeros are shifted in below bit 0, and leading ones up to bit 17
+    small = [set(), set()]
+    leading = [set(), set()]
+    for name in gen_cases.CASES:
+        events, _ = gen_cases.CASES[name]()
+        model = tbaq_model.Model(table=TABLE)
+        model.run(events)
+        for block in model.blocks:
+            for half in range(2):
+                for value in block.power[128 * half:128 * (half + 1)]:
+                    value = int(value)
+                    if value < 8:
+                        small[half].add(value)
+                    if value > 0:
+                        leading[half].add(value.bit_length() - 1)
+    for half in range(2):
+        assert small[half] == set(range(8)), (half, sorted(small[half]))
+        assert set(range(18)) <= leading[half], (half, sorted(leading[half]))
+
+
 def test_water_filling_meets_budget():
     rng = np.random.default_rng(31)
     for trial in range(300):
@@ -400,6 +422,16 @@ def test_line_rules():
     block = model.blocks[0]
     assert not block.framing_error
     assert block.samples_re[2, 0] == noise[300][0] and block.samples_re[4, 87] == noise[899][0]
+
+    # A line of 255 segments closes on a segment boundary, and the sample after it needs a line start
+    events = [("line_length", 65280)] + gen_cases.line(noise[:1] * 65280)
+    events += gen_cases.loose(noise[1:2]) + gen_cases.line(noise[2:4]) + [("flush",)]
+    model, _ = model_output(events)
+    assert [b.framing_error for b in model.blocks] == [False] * 15 + [True]
+    last = model.blocks[15]
+    assert last.real_segments == 16
+    assert last.samples_re[14, 255] == noise[0][0] and last.samples_re[15, 0] == noise[2][0]
+    assert last.samples_re[15, 1] == noise[3][0] and not last.samples_re[15, 2:].any()
 
     # Errors after the last input of a block go to the next block
     events = gen_cases.lines(noise[:4096], 256) + gen_cases.loose(noise[4096:4097])

@@ -249,8 +249,9 @@ module tbaq_tb;
     localparam int STREAM_GAP   = 1;
     localparam int STREAM_TEST  = 2;
     localparam int STREAM_START = 3;
+    localparam int STREAM_POLL  = 4;
 
-    int unsigned random_state [4] = '{32'h1234_5678, 32'h9E37_79B9, 32'h7F4A_7C15, 32'h2545_F491};
+    int unsigned random_state [5] = '{32'h1234_5678, 32'h9E37_79B9, 32'h7F4A_7C15, 32'h2545_F491, 32'h6A09_E667};
 
     function automatic int unsigned random_word(int stream);
         int unsigned state;
@@ -267,7 +268,7 @@ module tbaq_tb;
     endfunction
 
     function automatic void seed_random(int unsigned seed);
-        for (int s = 0; s < 4; s++) begin
+        for (int s = 0; s < 5; s++) begin
             random_state[s] = random_state[s] ^ (seed * 32'h0101_0101 + s * 32'h1F3D_5B79);
             if (random_state[s] == 0)
                 random_state[s] = 32'h1;
@@ -564,13 +565,22 @@ module tbaq_tb;
         return item;
     endfunction
 
+    // A process that builds the queue waits for the bus first, since a register
+    // poller may run beside the stimulus
+    task automatic ahb_wait_free();
+        while (ahb_busy)
+            hclk_edge();
+    endtask
+
     task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = HSIZE_WORD);
+        ahb_wait_free();
         ahb_queue.delete();
         ahb_queue.push_back(transfer(1'b1, address, data, size));
         ahb_run();
     endtask
 
     task automatic ahb_read(logic [11:0] address, output logic [31:0] data, input logic [2:0] size = HSIZE_WORD);
+        ahb_wait_free();
         ahb_queue.delete();
         ahb_queue.push_back(transfer(1'b0, address, 32'd0, size));
         ahb_run();
@@ -874,12 +884,14 @@ module tbaq_tb;
         smp_valid <= 1'b0;
         case (variant)
             1: begin
+                ahb_wait_free();
                 ahb_queue.delete();
                 ahb_queue.push_back(transfer(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH));
                 ahb_queue.push_back(transfer(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH));
                 ahb_run();
             end
             2: begin
+                ahb_wait_free();
                 ahb_queue.delete();
                 ahb_queue.push_back(transfer(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH));
                 ahb_queue.push_back(transfer(1'b1, REG_CONTROL, 32'd0));
@@ -1019,12 +1031,107 @@ module tbaq_tb;
         $display("case %s: %0d words and %0d blocks match the model", case_name, expected.size(), expect_block);
     endtask
 
+    // ------------------------------------------------------------------
+    // Allocation registers polled while a case runs
+    // ------------------------------------------------------------------
+
+    bit     allocation_polling = 1'b0;
+    bit     allocation_poller  = 1'b0;
+    int     allocation_reads   = 0;
+
+    // WATER_LEVEL and BITS_USED hold the last block allocated, so every read shows the value
+    // from before the case or the header fields of one of the case's blocks, moving forward
+    // through the blocks and never past one that the allocator cannot have reached. Under a
+    // full buffer the allocator runs at most three blocks ahead of the last block received.
+    task automatic poll_allocation();
+        logic [16:0] water  [$];
+        logic [16:0] bits   [$];
+        logic [31:0] header [4];
+        logic [31:0] value;
+        logic [16:0] water_before;
+        logic [16:0] bits_before;
+        logic [16:0] seen;
+        int          water_block;
+        int          bits_block;
+        int          word;
+        int          limit;
+        bit          found;
+
+        allocation_reads = 0;
+
+        // header fields of the case's blocks
+        word = 0;
+        foreach (expected[n]) begin
+            if (word < HEADER_LEN)
+                header[word] = expected[n][31:0];
+            word++;
+            if (expected[n][32]) begin
+                water.push_back({header[3][15:8], header[1][8:0]});
+                bits.push_back(header[2][16:0]);
+                word = 0;
+            end
+        end
+
+        ahb_read(REG_WATER_LEVEL, value);
+        water_before = {value[23:16], value[8:0]};
+        ahb_read(REG_BITS_USED, value);
+        bits_before  = value[16:0];
+        water_block  = -1;
+        bits_block   = -1;
+
+        while (allocation_polling) begin
+            limit = expect_block + 3;
+            if (limit > water.size() - 1)
+                limit = water.size() - 1;
+
+            ahb_read(REG_WATER_LEVEL, value);
+            seen  = {value[23:16], value[8:0]};
+            found = seen == (water_block < 0 ? water_before : water[water_block]);
+            for (int b = water_block + 1; b <= limit && !found; b++) begin
+                if (seen == water[b]) begin
+                    water_block = b;
+                    found       = 1'b1;
+                end
+            end
+            if (!found)
+                fail($sformatf("WATER_LEVEL reads k %0d and M %0d, which no block of the case from block %0d to %0d carries in its header",
+                               seen[8:0], seen[16:9], water_block < 0 ? 0 : water_block, limit));
+
+            ahb_read(REG_BITS_USED, value);
+            seen  = value[16:0];
+            found = seen == (bits_block < 0 ? bits_before : bits[bits_block]);
+            for (int b = bits_block + 1; b <= limit && !found; b++) begin
+                if (seen == bits[b]) begin
+                    bits_block = b;
+                    found      = 1'b1;
+                end
+            end
+            if (!found)
+                fail($sformatf("BITS_USED reads %0d, which no block of the case from block %0d to %0d carries in its header",
+                               seen, bits_block < 0 ? 0 : bits_block, limit));
+
+            allocation_reads += 2;
+            checks++;
+            repeat (random_range(STREAM_POLL, 0, 6)) hclk_edge();
+        end
+        allocation_poller = 1'b0;
+    endtask
+
     // Configure, drive and check one case
     task automatic run_case(string name);
         load_case(name);
         configure_core(IRQ_FLUSH_DONE, case_budget, case_line_length);
         arm_compare();
+        allocation_polling = 1'b1;
+        allocation_poller  = 1'b1;
+        fork
+            poll_allocation();
+        join_none
         drive_stimulus();
+        allocation_polling = 1'b0;
+        while (allocation_poller)
+            hclk_edge();
+        $display("case %s: %0d reads of WATER_LEVEL and BITS_USED while the case ran", name, allocation_reads);
         finish_case();
     endtask
 
@@ -1757,6 +1864,8 @@ module tbaq_tb;
         tap_data(CMD_LENGTH, {317'd0, command}, captured);
     endtask
 
+    // Called after a start: the first capture never shows done, and no capture
+    // shows results while done is low
     task automatic mbist_wait(output logic [323:0] status);
         logic [323:0] captured;
         int           polls;
@@ -1764,6 +1873,11 @@ module tbaq_tb;
         polls = 0;
         forever begin
             tap_data(32, '0, captured);
+            if (polls == 0 && captured[1])
+                fail($sformatf("the first MBIST_STATUS capture after a start shows done (%08h)", captured[31:0]));
+            if (!captured[1] && captured[31:3] != '0)
+                fail($sformatf("MBIST_STATUS shows results while done is low (%08h)", captured[31:0]));
+            checks++;
             if (captured[1] && !captured[2])
                 break;
             polls++;
@@ -1911,6 +2025,71 @@ module tbaq_tb;
         return item;
     endfunction
 
+    // Starts a run and captures MBIST_CMD at once (Update-DR, Select-DR-Scan,
+    // Capture-DR), which falls inside the handshake, then once more after it
+    task automatic mbist_start_captured(logic [6:0] command);
+        logic [323:0] captured;
+        bit           unused;
+
+        tap_instruction(IR_MBIST_CMD);
+        tap_to_shift(1'b0);
+        for (int i = 0; i < CMD_LENGTH; i++)
+            tap_clock(i == CMD_LENGTH - 1, command[i], unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b1, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+        tap_clock(1'b0, 1'b0, unused);
+
+        // start at 0 with the same fields leaves the held command as it is
+        tap_shift(CMD_LENGTH, {317'd0, 1'b0, command[5:0]}, captured);
+        if (captured[6:0] !== {1'b1, command[5:0]})
+            fail($sformatf("MBIST_CMD captured two tck cycles after a starting Update-DR reads %07b, expected the command with pending %07b",
+                           captured[6:0], {1'b1, command[5:0]}));
+        checks++;
+
+        // the handshake is over within 8 tck cycles of Update-DR
+        tap_data(CMD_LENGTH, {317'd0, 1'b0, command[5:0]}, captured);
+        if (captured[6:0] !== {1'b0, command[5:0]})
+            fail($sformatf("MBIST_CMD reads %07b after the handshake of a start, expected %07b with pending low",
+                           captured[6:0], {1'b0, command[5:0]}));
+        checks++;
+    endtask
+
+    // Read addresses of one port of a single-port 256-word macro's run: the
+    // interconnect test (n = 8, w = 16), then the five reading March C- elements
+    task automatic check_read_order(string what);
+        int wanted [$];
+        int got;
+
+        wanted.push_back(0);
+        wanted.push_back(0);
+        wanted.push_back(255);
+        for (int k = 0; k < 8; k++)
+            wanted.push_back(255 & ~(1 << k));
+        for (int i = 0; i < 16; i++)
+            wanted.push_back(255);
+        for (int k = 0; k < 8; k++)
+            wanted.push_back(255);
+        for (int k = 0; k < 8; k++)
+            wanted.push_back(255 & ~(1 << k));
+        for (int element = 0; element < 5; element++) begin
+            for (int j = 0; j < 256; j++)
+                wanted.push_back((element == 2 || element == 3) ? 255 - j : j);
+        end
+
+        if (tbaq_tb_fault_pkg::trace_addresses.size() != wanted.size())
+            fail($sformatf("%s: %0d reads at the macro, expected %0d", what, tbaq_tb_fault_pkg::trace_addresses.size(), wanted.size()));
+        foreach (wanted[n]) begin
+            got = n < tbaq_tb_fault_pkg::trace_addresses.size() ? tbaq_tb_fault_pkg::trace_addresses[n] : -1;
+            if (got != wanted[n]) begin
+                fail($sformatf("%s: read %0d of %0d is at address %0d, expected %0d (%s)", what, n, wanted.size(), got, wanted[n],
+                               n < 43 ? "interconnect test" : $sformatf("March C- element %0d", (n - 43) / 256 + 1)));
+                break;
+            end
+        end
+        checks++;
+    endtask
+
     task automatic test_mbist_diag();
         fault_case_t  faults [$];
         logic [323:0] status;
@@ -1952,6 +2131,18 @@ module tbaq_tb;
         print_macro(0, status, 1'b1);
         if (status[22:8] !== 15'h0001 || status[323:23] != '0)
             fail("FFT_D128 fails its BIST with no fault injected");
+
+        // a second run, of MAP_1: the pass vector holds only the macro of the last run,
+        // and the reads follow the interconnect test and March C- in order
+        tbaq_tb_fault_pkg::start_trace(6, PORT_A);
+        mbist_start_captured({3'b100, 4'd6});
+        mbist_wait(status);
+        tbaq_tb_fault_pkg::stop_trace();
+        print_macro(6, status, 1'b1);
+        if (status[22:8] !== 15'h0040 || status[7:4] != 4'd6 || status[323:23] != '0)
+            fail($sformatf("MAP_1 run after an FFT_D128 run: pass vector %04h and macro %0d, expected 0040 and 6 with no flags or lines",
+                           status[22:8], status[7:4]));
+        check_read_order("MAP_1 BIST");
 
         foreach (faults[n]) begin
             set_fault(faults[n].macro, faults[n].port, faults[n].lines, faults[n].kind, faults[n].line, faults[n].line2);

@@ -1,6 +1,6 @@
 // ======================================================================
 // tbaq_tb_fault_pkg.sv
-// Interconnect faults injected into the SRAM models
+// Faults injected into the SRAM models, and a read trace
 // ======================================================================
 
 package tbaq_tb_fault_pkg;
@@ -50,6 +50,12 @@ package tbaq_tb_fault_pkg;
     // Instances seen, by macro number, filled in by the models at time 0
     int macro_instances [MACRO_COUNT];
 
+    // Read addresses of one macro port, in order, while trace_macro names it
+    int       trace_macro = -1;
+    int       trace_port  = PORT_A;
+    int       trace_addresses [$];
+    bit [8:0] pin_address [MACRO_COUNT][2];
+
     // ------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------
@@ -86,6 +92,16 @@ package tbaq_tb_fault_pkg;
         fault_kind  = FAULT_NONE;
     endfunction
 
+    function automatic void start_trace(int macro, int port);
+        trace_macro = macro;
+        trace_port  = port;
+        trace_addresses.delete();
+    endfunction
+
+    function automatic void stop_trace();
+        trace_macro = -1;
+    endfunction
+
     function automatic void set_fault(int macro, int port, int lines, int kind, int bit_index, int bit_index2 = 0);
         fault_macro = macro;
         fault_port  = port;
@@ -100,6 +116,12 @@ package tbaq_tb_fault_pkg;
         logic [63:0] result;
         logic        joined;
         result = value;
+
+        // The models pass every read through the output lines, just after the
+        // address of the same access has passed apply_input
+        if (lines == LINES_DOUT && macro >= 0 && macro == trace_macro && port == trace_port)
+            trace_addresses.push_back(int'(pin_address[macro][port]));
+
         if (fault_kind == FAULT_NONE || macro != fault_macro || port != fault_port || lines != fault_lines)
             return result;
         case (fault_kind)
@@ -141,6 +163,8 @@ package tbaq_tb_fault_pkg;
             address_out[fault_bit] = joined;
             data_out[fault_bit2]   = joined;
         end
+        if (macro >= 0 && macro < MACRO_COUNT)
+            pin_address[macro][port] = address_out[8:0];
         return {address_out[8:0], data_out};
     endfunction
 
