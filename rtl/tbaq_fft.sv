@@ -100,36 +100,57 @@ module tbaq_fft (
 
     // Since each restart the ingest sends block data first and tail zeros
     // after, so an output is valid once LATENCY advances have passed and
-    // while block data remains inside the pipeline.
+    // while block data remains inside the pipeline. Both flags are decided
+    // from the next counts, because they gate the advance of the ingest and
+    // the buffer interlock, whose net fans out to every pipeline register.
     logic [8:0]  lead_q;
     logic [8:0]  owed_count_q;
-    logic        emit;
+    logic [8:0]  lead_next;
+    logic [8:0]  owed_count_next;
+    logic        emit_q;
+    logic        owed_q;
     logic [11:0] emit_count_q;
 
-    assign emit = (lead_q == 9'd0) && (owed_count_q != 9'd0);
+    always_comb begin
+        lead_next       = lead_q;
+        owed_count_next = owed_count_q;
+        if (clear || restart) begin
+            lead_next       = LATENCY;
+            owed_count_next = 9'd0;
+        end else if (adv) begin
+            if (lead_q != 9'd0) begin
+                lead_next = lead_q - 9'd1;
+            end
+            owed_count_next = owed_count_q + {8'd0, adv_data} - {8'd0, emit_q};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lead_q       <= LATENCY;
             owed_count_q <= 9'd0;
-            emit_count_q <= 12'd0;
-        end else if (clear || restart) begin
-            lead_q       <= LATENCY;
-            owed_count_q <= 9'd0;
-            emit_count_q <= 12'd0;
-        end else if (adv) begin
-            if (lead_q != 9'd0) begin
-                lead_q <= lead_q - 9'd1;
-            end
-            owed_count_q <= owed_count_q + {8'd0, adv_data} - {8'd0, emit};
-            if (emit) begin
-                emit_count_q <= emit_count_q + 12'd1;
-            end
+            emit_q       <= 1'b0;
+            owed_q       <= 1'b0;
+        end else begin
+            lead_q       <= lead_next;
+            owed_count_q <= owed_count_next;
+            emit_q       <= (lead_next == 9'd0) && (owed_count_next != 9'd0);
+            owed_q       <= owed_count_next != 9'd0;
         end
     end
 
-    assign fft_owed       = owed_count_q != 9'd0;
-    assign fft_next_valid = emit;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            emit_count_q <= 12'd0;
+        end else if (clear || restart) begin
+            emit_count_q <= 12'd0;
+        end else if (adv && emit_q) begin
+            emit_count_q <= emit_count_q + 12'd1;
+        end
+    end
+
+    assign fft_owed       = owed_q;
+    assign fft_next_valid = emit_q;
 
     // ------------------------------------------------------------------
     // Delay lines
@@ -361,8 +382,8 @@ module tbaq_fft (
             out_index <= 12'd0;
             out_last  <= 1'b0;
         end else begin
-            out_valid <= adv && emit;
-            if (adv && emit) begin
+            out_valid <= adv && emit_q;
+            if (adv && emit_q) begin
                 out_index <= emit_count_q;
                 out_last  <= emit_count_q == 12'd4095;
             end

@@ -101,43 +101,75 @@ module tbaq_ingest (
     logic        flush_pending_q;
     logic        flush_fill_q;
     logic        flush_tail_q;
+    logic        take_q;
+    logic        want_q;
+    logic        idle;
     logic        line_open;
     logic        early_start;
     logic        discard;
-    logic        take_sample;
     logic        flush_start;
-    logic        want;
     logic        sample_advance;
     logic        segment_end;
     logic        block_end;
     logic [16:0] opened_length;
-    logic [15:0] line_left_next;
+    logic [15:0] line_left_step;
     logic        line_closes;
 
+    assign idle      = !filling_q && !flush_fill_q && !flush_tail_q;
     assign line_open = line_left_q != 16'd0;
 
     // Zero fill and the flush come before queued samples, and a flush acts
     // only once every accepted sample has gone in.
-    assign early_start = !filling_q && !flush_fill_q && !flush_tail_q && have_sample && line_open && head_line_start;
-    assign take_sample = !filling_q && !flush_fill_q && !flush_tail_q && have_sample && (line_open != head_line_start);
-    assign discard     = !filling_q && !flush_fill_q && !flush_tail_q && have_sample && !line_open && !head_line_start;
-    assign flush_start = !filling_q && !flush_fill_q && !flush_tail_q && !have_sample && flush_pending_q;
+    assign early_start = idle && have_sample && line_open && head_line_start;
+    assign discard     = idle && have_sample && !line_open && !head_line_start;
+    assign flush_start = idle && !have_sample && flush_pending_q;
 
-    assign want           = filling_q || flush_fill_q || (flush_tail_q && fft_owed) || take_sample;
-    assign adv            = want && adv_allow;
+    // take_q (a queued sample goes in) and want_q (take_q or a zero fill)
+    // are decided a cycle ahead from the next state, so that adv, which fans
+    // out to every pipeline register of the FFT, starts from flops.
+    assign adv            = (want_q || (flush_tail_q && fft_owed)) && adv_allow;
     assign adv_data       = !flush_tail_q;
-    assign adv_i          = take_sample ? head_i      : 8'd0;
-    assign adv_q          = take_sample ? head_q_part : 8'd0;
+    assign adv_i          = take_q ? head_i      : 8'd0;
+    assign adv_q          = take_q ? head_q_part : 8'd0;
     assign fft_restart    = flush_tail_q && !fft_owed;
-    assign sample_advance = adv && take_sample;
+    assign sample_advance = adv && take_q;
     assign pop            = sample_advance || discard;
     assign segment_end    = adv && adv_data && (block_position_q[7:0] == 8'hff);
     assign block_end      = adv && adv_data && (block_position_q == 12'hfff);
 
     // Line length 0 stands for 65,536
     assign opened_length  = (head_length == 16'd0) ? 17'h10000 : {1'b0, head_length};
-    assign line_left_next = line_open ? line_left_q - 16'd1 : 16'(opened_length - 17'd1);
-    assign line_closes    = sample_advance && (line_left_next == 16'd0);
+    assign line_left_step = line_open ? line_left_q - 16'd1 : 16'(opened_length - 17'd1);
+    assign line_closes    = sample_advance && (line_left_step == 16'd0);
+
+    // ------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------
+
+    logic [15:0] line_left_next;
+    logic        filling_next;
+    logic        flush_fill_next;
+    logic        flush_tail_next;
+    logic        head_next;
+    logic        write_slot;
+    logic        line_start_next;
+    logic        take_next;
+
+    assign line_left_next  = sample_advance                ? line_left_step :
+                             (early_start || flush_start)  ? 16'd0          : line_left_q;
+    assign filling_next    = (filling_q && !segment_end) || (line_closes && (block_position_q[7:0] != 8'hff)) ||
+                             (early_start && (block_position_q[7:0] != 8'h00));
+    assign flush_fill_next = (flush_start && (block_position_q != 12'd0)) || (flush_fill_q && !block_end);
+    assign flush_tail_next = (flush_start && (block_position_q == 12'd0)) || (flush_fill_q && block_end) ||
+                             (flush_tail_q && !fft_restart);
+
+    // line start of the queue head after this cycle
+    assign head_next       = head_q ^ pop;
+    assign write_slot      = head_q ^ count_q[0];
+    assign line_start_next = (push && (write_slot == head_next)) ? smp_line_start : entry_q[head_next][32];
+
+    assign take_next = !filling_next && !flush_fill_next && !flush_tail_next && (count_next != 2'd0) &&
+                       ((line_left_next != 16'd0) != line_start_next);
 
     // ------------------------------------------------------------------
     // Line, segment and flush state
@@ -151,6 +183,8 @@ module tbaq_ingest (
             flush_pending_q  <= 1'b0;
             flush_fill_q     <= 1'b0;
             flush_tail_q     <= 1'b0;
+            take_q           <= 1'b0;
+            want_q           <= 1'b0;
         end else if (clear) begin
             line_left_q      <= 16'd0;
             block_position_q <= 12'd0;
@@ -158,24 +192,19 @@ module tbaq_ingest (
             flush_pending_q  <= 1'b0;
             flush_fill_q     <= 1'b0;
             flush_tail_q     <= 1'b0;
+            take_q           <= 1'b0;
+            want_q           <= 1'b0;
         end else begin
-            // line
-            if (sample_advance) begin
-                line_left_q <= line_left_next;
-            end else if (early_start || flush_start) begin
-                line_left_q <= 16'd0;
-            end
+            line_left_q  <= line_left_next;
+            filling_q    <= filling_next;
+            flush_fill_q <= flush_fill_next;
+            flush_tail_q <= flush_tail_next;
+            take_q       <= take_next;
+            want_q       <= filling_next || flush_fill_next || take_next;
 
             // position in block
             if (adv && adv_data) begin
                 block_position_q <= block_position_q + 12'd1;
-            end
-
-            // zero fill to the segment end
-            if (segment_end) begin
-                filling_q <= 1'b0;
-            end else if (line_closes || (early_start && (block_position_q[7:0] != 8'h00))) begin
-                filling_q <= 1'b1;
             end
 
             // flush command, joined while one is running
@@ -184,19 +213,6 @@ module tbaq_ingest (
             end else if (cmd_flush && !flush_fill_q && !flush_tail_q) begin
                 flush_pending_q <= 1'b1;
             end
-
-            // zero fill to the block end, then the tail
-            if (flush_start && (block_position_q != 12'd0)) begin
-                flush_fill_q <= 1'b1;
-            end else if (block_end) begin
-                flush_fill_q <= 1'b0;
-            end
-
-            if ((flush_start && (block_position_q == 12'd0)) || (flush_fill_q && block_end)) begin
-                flush_tail_q <= 1'b1;
-            end else if (fft_restart) begin
-                flush_tail_q <= 1'b0;
-            end
         end
     end
 
@@ -204,11 +220,8 @@ module tbaq_ingest (
     // Sample port
     // ------------------------------------------------------------------
 
-    logic filling_next;
     logic flushing_next;
 
-    assign filling_next  = (filling_q && !segment_end) || (line_closes && (block_position_q[7:0] != 8'hff)) ||
-                           (early_start && (block_position_q[7:0] != 8'h00));
     assign flushing_next = (flush_pending_q && !flush_start) || cmd_flush || flush_start ||
                            (flush_fill_q && !block_end) || (flush_tail_q && !fft_restart);
 
