@@ -29,7 +29,8 @@ define run
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: all synth scan floorplan pdn place image check-floorplan early ci-flow clean-flow
+.PHONY: all synth scan floorplan pdn place stitch spares cts groute droute final image images \
+        check-floorplan check-scan check-spares early ci-flow clean-flow
 
 all: place
 
@@ -58,6 +59,44 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
 $(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS)
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
+stitch: $(BUILD)/stitch.odb
+spares: $(BUILD)/spares.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+droute: $(BUILD)/droute.odb
+final: $(BUILD)/final.gds
+
+$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/stitch.tcl $(SETTINGS)
+	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/spares.odb: $(BUILD)/stitch.odb flow/spares.tcl $(SETTINGS)
+	$(call run,spares,$(OPENROAD) flow/spares.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/spares.odb flow/cts.tcl flow/report.tcl $(SETTINGS)
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/report.tcl $(SETTINGS)
+	$(call run,groute,$(OPENROAD) flow/groute.tcl)
+
+$(BUILD)/droute.odb: $(BUILD)/groute.odb flow/droute.tcl flow/report.tcl $(SETTINGS)
+	$(call run,droute,$(OPENROAD) flow/droute.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/droute.odb flow/final.tcl $(SETTINGS)
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+# The routed DEF is streamed with the kit's cell layouts, then filled
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+KIT_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/fill.py
+	$(call run,gds,klayout -zz -r flow/gds.py -rd routed=$(BUILD_DIR)/final.def -rd gds=$(BUILD_DIR)/unfilled.gds \
+		-rd tech=$(KIT_TECH) -rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)")
+	$(call run,fill,klayout -zz -r flow/fill.py -rd gds=$(BUILD_DIR)/unfilled.gds -rd filled=$(BUILD_DIR)/final.gds \
+		-rd areas=$(BUILD_DIR)/final_fill_areas.txt)
+
 # Layout picture of the placed block
 KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -66,9 +105,21 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
 image: $(BUILD)/reports/place.png
+images: $(BUILD)/reports/place.png $(BUILD)/reports/spares_map.png $(BUILD)/reports/groute_congestion.png
 
-$(BUILD)/reports/place.png: $(BUILD)/place.odb flow/image.py
-	$(call run,image,klayout -zz -r flow/image.py -rd placed=$(BUILD)/place.def -rd png=$@ -rd lefs="$(KIT_LEFS)")
+$(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.py
+	$(call run,image_$*,klayout -zz -r flow/image.py -rd placed=$(BUILD)/$*.def -rd png=$@ -rd lefs="$(KIT_LEFS)")
+
+# Spare-cell clusters with their 150 um reach
+$(BUILD)/reports/spares_map.png: $(BUILD)/spares.odb flow/spares_map.py
+	$(call run,image_spares,klayout -zz -r flow/spares_map.py -rd placed=$(BUILD)/spares.def \
+		-rd clusters=$(BUILD)/reports/spares.txt -rd png=$@ -rd lefs="$(KIT_LEFS)")
+
+# Congested gcells of the first global route over the clock-tree placement.
+# The route stage stops on congestion, so this picture follows its report.
+$(BUILD)/reports/groute_congestion.png: $(BUILD)/reports/groute_congestion_first.rpt flow/congestion.py
+	$(call run,image_congestion,klayout -zz -r flow/congestion.py -rd placed=$(BUILD)/cts.def \
+		-rd report=$< -rd png=$@ -rd lefs="$(KIT_LEFS)")
 
 # ======================================================================
 # Checks
@@ -79,6 +130,16 @@ check-floorplan: $(BUILD)/place.odb
 	$(call run,check_pdn,env CHECK_DB=$(BUILD_DIR)/pdn.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call run,check_place,env CHECK_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -h "CHECK" $(LOGS)/check_pdn.log $(LOGS)/check_place.log
+
+# Chain count, balance, lockup latches and chain ends on the stitched database
+check-scan: $(BUILD)/stitch.odb
+	$(call run,check_stitch,env CHECK_DB=$(BUILD_DIR)/stitch.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -h "scan\|CHECK" $(LOGS)/check_stitch.log
+
+# Spare-cell contents and reach on the database after the clusters are placed
+check-spares: $(BUILD)/spares.odb
+	$(call run,check_spares,env CHECK_DB=$(BUILD_DIR)/spares.odb $(OPENROAD) scripts/check_spares.tcl)
+	@grep -h "SPARE\|PASS\|FAIL" $(LOGS)/check_spares.log
 
 early: $(BUILD)/place.odb
 	signoff run signoff/tbaq.toml --early $(BUILD)/place.odb --out build/signoff-early
@@ -93,3 +154,20 @@ ci-flow: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ======================================================================
+# Own simulations and the test command
+# ======================================================================
+
+include mk/checks.mk
+
+.PHONY: ci
+
+# Function checks, the flow through placement and scan stitching with the
+# floorplan and scan checks, the early sign-off run and both own simulations
+ci:
+	signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory fourstate
+	@$(MAKE) --no-print-directory scan-sim

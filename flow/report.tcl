@@ -25,7 +25,9 @@ proc slack_of {paths} {
 }
 
 # Endpoints without a constraint. The scan inputs of flops that no chain
-# reaches yet are left out, because chains are stitched after placement.
+# reaches yet are left out, because chains are stitched after placement, and
+# so are the scan outputs, which the functional constraints hold as false
+# paths because they are timed in the shift mode.
 proc unconstrained_endpoints {} {
     with_output_to_variable listing {
         check_setup -verbose -unconstrained_endpoints
@@ -34,6 +36,9 @@ proc unconstrained_endpoints {} {
     foreach line [split $listing "\n"] {
         set pin [string trim $line]
         if {![string match "  *" $line] || $pin eq ""} {
+            continue
+        }
+        if {[string match scan_out* $pin]} {
             continue
         }
         if {[string match */SCD $pin]} {
@@ -108,4 +113,46 @@ proc require_constrained {} {
     if {[llength $loose] > 0} {
         error "[llength $loose] unconstrained endpoints, such as [lrange $loose 0 4]"
     }
+}
+
+# Clock latency and skew by corner, and the lead of every SRAM clock pin
+# over the registers' mean arrival
+proc report_clock_tree {name} {
+    global report_dir
+    set file $report_dir/${name}_clock.txt
+    set handle [open $file w]
+    foreach clock {clk hclk tck} {
+        lassign [::clock_arrival::measure $clock] clock_name pins means
+        foreach corner {slow fast} {
+            set values {}
+            dict for {pin corners} $pins {
+                if {[dict exists $corners $corner]} {
+                    lappend values [dict get $corners $corner]
+                }
+            }
+            if {[llength $values] == 0} {
+                continue
+            }
+            puts $handle [format "%-5s %-5s registers %5d  latency min %.3f mean %.3f max %.3f ns" $clock $corner [llength $values] \
+                [expr {[tcl::mathfunc::min {*}$values] * 1e9}] [expr {[dict get $means $corner] * 1e9}] \
+                [expr {[tcl::mathfunc::max {*}$values] * 1e9}]]
+        }
+    }
+    lassign [::clock_arrival::measure clk] clock_name pins means
+    foreach pin [get_pins -quiet {*u_macro/A_CLK *u_macro/B_CLK}] {
+        set full [get_full_name $pin]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        foreach corner {slow fast} {
+            if {[dict exists $arrivals clk $corner]} {
+                set arrival [dict get $arrivals clk $corner]
+                puts $handle [format "%-36s %-5s arrival %.3f ns, lead %.3f ns" $full $corner \
+                    [expr {$arrival * 1e9}] [expr {([dict get $means $corner] - $arrival) * 1e9}]]
+            }
+        }
+    }
+    close $handle
+    foreach corner {slow fast} {
+        report_clock_skew -setup -scenes $corner -digits 3 >> $file
+    }
+    puts [read [set handle [open $file]]][close $handle]
 }

@@ -384,22 +384,96 @@ result layers [expr {[llength [lsort -unique $layer_faults]] == 0 && $signal_lay
 # Scan
 # ======================================================================
 
+# Spare cells stay off the chains and are judged by the spare-cell check
 set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lappend scan_flops $inst
-    }
-}
 set plain_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[string match sg13g2_sdf* $master_name]} {
+        lappend scan_flops $inst
+    } elseif {[string match sg13g2_df* $master_name]} {
         incr plain_flops
     }
 }
 result scan_replaced [expr {$plain_flops == 0 && [llength $scan_flops] > 0}] \
     "[llength $scan_flops] scan flops, $plain_flops plain flops"
 
-# Chains are traced from each scan_in port through SCD pins once they are stitched
+# Clock port of a flop or latch, through buffers, inverters and clock gates,
+# with the number of inversions, so that a gated clock counts as its master
+proc clock_domain {inst pin_name} {
+    set iterm    [$inst findITerm $pin_name]
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return "[[lindex [$net getBTerms] 0] getName]/$inverted"
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set master_name [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master_name]} {
+            set inverted [expr {!$inverted}]
+            set iterm [$driver findITerm A]
+        } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+            set iterm [$driver findITerm A]
+        } elseif {[string match sg13g2_*lgcp_* $master_name]} {
+            set iterm [$driver findITerm CLK]
+        } else {
+            return none
+        }
+    }
+    return none
+}
+
+# Next element of a chain from a net, through buffers: a scan input, a
+# lockup latch or the chain's output port
+proc chain_next {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            set master_name [[$inst getMaster] getName]
+            if {$pin eq "SCD"} {
+                return [list flop $inst]
+            }
+            if {$pin eq "D" && [string match sg13g2_dl* $master_name]} {
+                return [list latch $inst]
+            }
+            if {$pin eq "A" && ([string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name])} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return [list end {}]
+}
+
+# Each chain is traced from its scan_in port. A chain must end at the
+# scan_out port of its own number, change clock only through a lockup latch,
+# and not end on the first stage of a synchronizer.
 set unstitched 0
 foreach inst $scan_flops {
     if {[[$inst findITerm SCD] getNet] eq "NULL"} {
@@ -409,30 +483,60 @@ foreach inst $scan_flops {
 if {$unstitched == [llength $scan_flops]} {
     puts "NOTE  scan_chains            not stitched yet, so chain count and balance are not judged"
 } else {
-    set lengths {}
+    set lengths    {}
+    set on_chain   0
+    set chain_ends 0
+    set unlatched  {}
+    set latches    0
+    set end_faults {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
         set length 0
-        set seen {}
-        while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ni $seen} {
-                    lappend seen [$iterm getInst]
-                    incr length
-                    set next [[[$iterm getInst] findITerm Q] getNet]
-                    break
+        set last_domain {}
+        set last_flop {}
+        set latched 0
+        set step [list start {}]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+            set step [chain_next $net]
+            lassign $step kind element
+            if {$kind eq "flop"} {
+                set domain [clock_domain $element CLK]
+                if {$last_domain ne {} && $domain ne $last_domain && !$latched && [string range $domain 0 end-2] ne [string range $last_domain 0 end-2]} {
+                    lappend unlatched "[$element getName] ($last_domain to $domain)"
                 }
+                set last_domain $domain
+                set last_flop $element
+                set latched 0
+                incr length
+                set net [[$element findITerm Q] getNet]
+            } elseif {$kind eq "latch"} {
+                set latched 1
+                incr latches
+                set net [[$element findITerm Q] getNet]
+            } else {
+                break
             }
-            set net $next
         }
         lappend lengths $length
+        incr on_chain $length
+        if {$kind eq "port" && $element eq "scan_out\[$chain\]"} {
+            incr chain_ends
+        }
+        if {$last_flop ne {} && [regexp {(^|\.)stage1(\\?\[[0-9]+\\?\])?_reg$} [$last_flop getName]]} {
+            lappend end_faults "chain $chain ends on [$last_flop getName]"
+        }
     }
     set longest  [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
-    result scan_chains [expr {[llength $lengths] == $scan_chain_count && $shortest > 0 && ($longest - $shortest) <= 0.05 * $longest}] \
-        "[llength $lengths] chains of $shortest to $longest flops"
-    result scan_coverage [expr {$unstitched == 0}] "$unstitched scan flops on no chain"
+    result scan_chains [expr {$chain_ends == $scan_chain_count && $shortest > 0 && ($longest - $shortest) <= 0.05 * $longest}] \
+        "$chain_ends of $scan_chain_count chains reach their scan_out, $shortest to $longest flops, at most 5% apart"
+    result scan_coverage [expr {$unstitched == 0 && $on_chain == [llength $scan_flops]}] \
+        "$on_chain of [llength $scan_flops] scan flops on a chain, $unstitched unstitched"
+    result scan_lockup [expr {[llength $unlatched] == 0}] \
+        "$latches lockup latches, [llength $unlatched] clock changes without one [lrange $unlatched 0 2]"
+    result scan_chain_ends [expr {[llength $end_faults] == 0}] \
+        "[llength $end_faults] chains end on a synchronizer first stage [lrange $end_faults 0 2]"
 }
 
 # ======================================================================

@@ -1,0 +1,62 @@
+# ======================================================================
+# final.tcl
+# Filler cells, final database, DEF and netlist
+# ======================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage droute
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/tbaq_func.sdc
+routing_setup
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------
+
+# Decap took every gap of four sites or more before routing; plain fill
+# cells close the rest, since they carry no Metal1 beside the rails
+filler_placement -prefix FILL_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# Die and keep-out for the GDS fill, in um
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set handle [open $build_dir/final_fill_areas.txt w]
+puts $handle [format "die     %.3f %.3f %.3f %.3f" 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+puts $handle [format "keepout %.3f %.3f %.3f %.3f" \
+    [expr {double([$core xMax]) / $dbu - $keepout_size}] [expr {double([$core yMax]) / $dbu - $keepout_size}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+close $handle
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+check_antennas -report_file $report_dir/final_antenna.txt
+
+# Extraction comes after the views are written, because it drops the
+# router's patches from the session
+if {[info exists ::env(FLOW_HOME)]} {
+    set flow_home $::env(FLOW_HOME)
+} else {
+    set flow_home /opt/orfs/flow
+}
+extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set_propagated_clock [all_clocks]
+source $project_root/flow/report.tcl
+report_clock_tree final
+report_stage final
+require_constrained

@@ -1,0 +1,44 @@
+.. ======================================================================
+.. runs.rst
+.. Implementation runs and their figures
+.. ======================================================================
+
+==================
+Runs
+==================
+
+1. Table of runs
+================
+
+Each run of the flow that decided something is listed below with the stage
+that it reached. The place row is the placed database of the same RTL
+(RTL as committed at 22:26 UTC on 22 December 2026), which the floorplan
+document describes. Timing is the worst figure over both corners' setup
+(slow corner) and hold (either corner), in ns, from the flow's own report at
+that stage: the placement parasitic estimate up to the clock tree, the global
+routing estimate at global route. Area is the standard-cell area in um²
+(spare, tie and tree cells included, decap and fill excluded). Overflow is the
+global router's total overflow, and DRC count the router's violations.
+
+=========================  ================  ========  ========  ========  ==========  =========  ============
+Run                        Stage reached     WNS       TNS       Hold      Overflow    DRC        Area
+=========================  ================  ========  ========  ========  ==========  =========  ============
+place                      place             -0.196    -0.769    -0.468                           1,015,716
+stitch_1                   stitch                                                                 1,029,280
+spares_1                   spares                                                                 1,053,622
+cts_1                      cts               -0.065    -0.409    0.071                            1,111,625
+groute_1                   groute (overflow) -4.096    -199.2    -0.854    27,666                 1,111,625
+groute_2                   groute (overflow) -8.379    -599.9    -1.895    12,838                 1,111,625
+fill_1 (trial on place)    gds, fill                                                              1,015,716
+=========================  ================  ========  ========  ========  ==========  =========  ============
+
+Global routing did not converge in either run, so detailed routing was not
+started and no DRC count exists. groute_2 is an experiment with lower
+capacity adjustments. fill_1 streamed and filled the placed layout to try
+the GDS and fill scripts.
+
+2. Records
+==========
+
+The record of each run is a file of its own in this folder, named after the
+run.
