@@ -123,8 +123,11 @@ named in Section 2.
      - South row of FFT macros, buffer block west and centre with a west
        upright channel, east strip for power, maps and control.
      - ``scripts/check_floorplan.tcl`` before placement, first global
-       route
-     - Fits by 46 um of width; global route not yet run
+       route (``runs/groute_1.rst``)
+     - Fails: the arrangement fits by 46 um,
+       but the first global route overflows
+       (27,666) over the buffer and power
+       macros
    * - R11
      - Back edges of back-to-back buffer macros were over 200 um from any
        site, and the corner macro by the keep-out 160 um.
@@ -132,7 +135,8 @@ named in Section 2.
      - Back channels of at least 40 um, no buffer macro by the keep-out,
        spare clusters placed from the channel geometry.
      - ``scripts/check_spares.tcl`` on every placed database
-     - Open
+     - Fails: worst point 220.6 um from a
+       cluster (``runs/spares_1.rst``)
    * - R12
      - A 40 um pin channel between two 784 um buffer macros was 89% full
        with capture flops, multiplexers and one tie cell a pin.

@@ -29,12 +29,15 @@ spares_1                   spares                                               
 cts_1                      cts               -0.065    -0.409    0.071                            1,111,625
 groute_1                   groute (overflow) -4.096    -199.2    -0.854    27,666                 1,111,625
 groute_2                   groute (overflow) -8.379    -599.9    -1.895    12,838                 1,111,625
+groute_3 (what-if)         groute (overflow)                                14,349                 1,111,625
 fill_1 (trial on place)    gds, fill                                                              1,015,716
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
 started and no DRC count exists. groute_2 is an experiment with lower
-capacity adjustments. fill_1 streamed and filled the placed layout to try
+capacity adjustments, and groute_3 one without the long BIST read-data
+connections (its overflow is the sum over the router's report, not its
+table). fill_1 streamed and filled the placed layout to try
 the GDS and fill scripts.
 
 2. Records
