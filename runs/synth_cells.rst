@@ -67,7 +67,17 @@ pin position, which leaves 1,404 tie cells. After scan replacement of 9,217
 flops the standard-cell area is 970,370 um², against the 750,000 um² that
 the architecture assumed, which sets the outline in the floorplan document.
 
-4. Not checked
+4. Lane count
+=============
+
+``ALLOC_LANES`` is kept at 8. At 16 lanes the allocator grows from 3,891 to
+4,377 generic cells in a synthesis of the unit alone, which moves the count
+further from the planned 32,000, and the window is met at both counts (720
+cycles at 8 lanes, 576 at 16, specification Section 6.4). Since the count
+stays 1.38 times the plan at 8 lanes, neither the function is cut nor logic
+added to reach the plan.
+
+5. Not checked
 ==============
 
 The counts move with the RTL, which was still being edited during the run.
