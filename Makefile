@@ -34,6 +34,31 @@ endef
 
 all: place
 
+# Content stamps. A fresh checkout gives every source a new date, so a
+# stage depends on a digest of its sources and reruns only when their
+# content changes.
+STAMPS := $(BUILD)/stamps
+
+SOURCES_synth     := $(RTL) flow/synth.tcl flow/settings.tcl
+SOURCES_scan      := flow/scan.tcl $(SETTINGS) $(SDC)
+SOURCES_floorplan := flow/floorplan.tcl $(SETTINGS)
+SOURCES_pdn       := flow/pdn.tcl $(SETTINGS)
+SOURCES_place     := flow/place.tcl flow/report.tcl $(SETTINGS)
+SOURCES_stitch    := flow/stitch.tcl $(SETTINGS)
+SOURCES_spares    := flow/spares.tcl $(SETTINGS)
+SOURCES_cts       := flow/cts.tcl flow/report.tcl $(SETTINGS)
+SOURCES_groute    := flow/groute.tcl flow/report.tcl $(SETTINGS)
+SOURCES_droute    := flow/droute.tcl flow/report.tcl $(SETTINGS)
+SOURCES_final     := flow/final.tcl $(SETTINGS)
+SOURCES_gds       := flow/gds.py flow/fill.py
+
+.PHONY: always
+
+$(STAMPS)/%.md5: always
+	@mkdir -p $(STAMPS)
+	@md5sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
 # ======================================================================
 # Stages, each from the database that the one before saved
 # ======================================================================
@@ -44,19 +69,19 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 
-$(BUILD)/synth.v: $(RTL) flow/synth.tcl flow/settings.tcl
+$(BUILD)/synth.v: $(STAMPS)/synth.md5
 	$(call run,synth,$(YOSYS) flow/synth.tcl)
 
-$(BUILD)/scan.odb: $(BUILD)/synth.v flow/scan.tcl $(SETTINGS) $(SDC)
+$(BUILD)/scan.odb: $(BUILD)/synth.v $(STAMPS)/scan.md5
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/floorplan.odb: $(BUILD)/scan.odb flow/floorplan.tcl $(SETTINGS)
+$(BUILD)/floorplan.odb: $(BUILD)/scan.odb $(STAMPS)/floorplan.md5
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(SETTINGS)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.md5
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS)
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(STAMPS)/place.md5
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
 stitch: $(BUILD)/stitch.odb
@@ -66,22 +91,22 @@ groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 final: $(BUILD)/final.gds
 
-$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/stitch.tcl $(SETTINGS)
+$(BUILD)/stitch.odb: $(BUILD)/place.odb $(STAMPS)/stitch.md5
 	$(call run,stitch,$(OPENROAD) flow/stitch.tcl)
 
-$(BUILD)/spares.odb: $(BUILD)/stitch.odb flow/spares.tcl $(SETTINGS)
+$(BUILD)/spares.odb: $(BUILD)/stitch.odb $(STAMPS)/spares.md5
 	$(call run,spares,$(OPENROAD) flow/spares.tcl)
 
-$(BUILD)/cts.odb: $(BUILD)/spares.odb flow/cts.tcl flow/report.tcl $(SETTINGS)
+$(BUILD)/cts.odb: $(BUILD)/spares.odb $(STAMPS)/cts.md5
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/report.tcl $(SETTINGS)
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/groute.md5
 	$(call run,groute,$(OPENROAD) flow/groute.tcl)
 
-$(BUILD)/droute.odb: $(BUILD)/groute.odb flow/droute.tcl flow/report.tcl $(SETTINGS)
+$(BUILD)/droute.odb: $(BUILD)/groute.odb $(STAMPS)/droute.md5
 	$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/droute.odb flow/final.tcl $(SETTINGS)
+$(BUILD)/final.odb: $(BUILD)/droute.odb $(STAMPS)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # The routed DEF is streamed with the kit's cell layouts, then filled
@@ -91,7 +116,7 @@ KIT_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py flow/fill.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 	$(call run,gds,klayout -zz -r flow/gds.py -rd routed=$(BUILD_DIR)/final.def -rd gds=$(BUILD_DIR)/unfilled.gds \
 		-rd tech=$(KIT_TECH) -rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)")
 	$(call run,fill,klayout -zz -r flow/fill.py -rd gds=$(BUILD_DIR)/unfilled.gds -rd filled=$(BUILD_DIR)/final.gds \
