@@ -153,6 +153,146 @@ proc move_off_end {group} {
     error "A clock group of a chain holds only synchronizer first stages"
 }
 
+# A flop has a reset when its RESET_B pin leads back, through buffers and
+# inverters, to anything but a tie cell
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master_name [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master_name]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+            return 1
+        }
+        set iterm [$driver findITerm A]
+    }
+    return 0
+}
+
+# The last flop of a chain drives its scan_out port, which must be known
+# after reset in operation
+proc end_candidate {member} {
+    set inst [lindex $member 0]
+    return [expr {[has_reset $inst] && ![first_stage $inst]}]
+}
+
+proc distance {first second} {
+    return [expr {abs([lindex $first 3] - [lindex $second 3]) + abs([lindex $first 4] - [lindex $second 4])}]
+}
+
+proc last_domain {members} {
+    global domain_order
+    set present {}
+    foreach member $members {
+        lappend present [lrange $member 1 2]
+    }
+    set last {}
+    foreach domain $domain_order {
+        if {$domain in $present} {
+            set last $domain
+        }
+    }
+    return $last
+}
+
+proc end_candidates {members domain} {
+    set count 0
+    foreach member $members {
+        if {[lrange $member 1 2] eq $domain && [end_candidate $member]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The candidate nearest to the last flop of the last clock group moves to
+# the end, so that the order elsewhere stays as placed
+proc move_reset_to_end {group} {
+    set end      [lindex $group end]
+    set chosen   -1
+    set shortest 0.0
+    for {set index 0} {$index < [llength $group]} {incr index} {
+        set member [lindex $group $index]
+        if {[end_candidate $member] && ($chosen < 0 || [distance $member $end] < $shortest)} {
+            set chosen   $index
+            set shortest [distance $member $end]
+        }
+    }
+    if {$chosen < 0} {
+        error "The last clock group of a chain holds no flop with a reset"
+    }
+    set member [lindex $group $chosen]
+    set group  [lreplace $group $chosen $chosen]
+    lappend group $member
+    return $group
+}
+
+# A strip without a candidate in its last clock group takes the candidate of
+# another strip nearest to its chain's end, and gives back its own flop of
+# that clock nearest to it, so that every chain keeps its length
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set domain [last_domain $strip($chain)]
+    if {[end_candidates $strip($chain) $domain] > 0} {
+        continue
+    }
+    foreach member [serpentine_order $strip($chain)] {
+        if {[lrange $member 1 2] eq $domain} {
+            set end $member
+        }
+    }
+
+    set given {}
+    for {set donor 0} {$donor < $scan_chain_count} {incr donor} {
+        set spare [end_candidates $strip($donor) $domain]
+        if {[last_domain $strip($donor)] eq $domain} {
+            incr spare -1
+        }
+        if {$donor == $chain || $spare < 1} {
+            continue
+        }
+        foreach member $strip($donor) {
+            if {[lrange $member 1 2] eq $domain && [end_candidate $member] &&
+                ($given eq {} || [distance $member $end] < [distance $given $end])} {
+                set given      $member
+                set given_from $donor
+            }
+        }
+    }
+    if {$given eq {}} {
+        error "No strip has a flop with a reset to spare for chain $chain"
+    }
+
+    set taken {}
+    foreach member $strip($chain) {
+        if {[lrange $member 1 2] eq $domain && ($taken eq {} || [distance $member $given] < [distance $taken $given])} {
+            set taken $member
+        }
+    }
+    set index [lsearch -exact $strip($given_from) $given]
+    set strip($given_from) [lreplace $strip($given_from) $index $index $taken]
+    set index [lsearch -exact $strip($chain) $taken]
+    set strip($chain) [lreplace $strip($chain) $index $index $given]
+    puts [format "Chain %d takes %s from chain %d for %s, %.1f um from its end" $chain \
+        [[lindex $given 0] getName] $given_from [[lindex $taken 0] getName] [distance $given $end]]
+}
+
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set ordered [serpentine_order $strip($chain)]
     set groups {}
@@ -167,6 +307,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             lappend groups [move_off_end $group]
         }
     }
+    lset groups end [move_reset_to_end [lindex $groups end]]
     set chain_groups($chain) $groups
 }
 
@@ -221,7 +362,7 @@ proc lockup_latch {chain previous} {
 }
 
 set report [open $report_dir/scan_chains.txt w]
-puts $report [format "%-6s %-8s %-8s %-8s %-10s %s" chain flops latches clocks scan_in first_flop]
+puts $report [format "%-6s %-8s %-8s %-8s %-10s %s %s" chain flops latches clocks scan_in first_flop last_flop]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -265,9 +406,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             odb::dbNet_destroy $tie_net
         }
     }
-    puts $report [format "%-6d %-8d %-8d %-8s %-10s %s" $chain $length $chain_latches [join $clocks ,] \
+    puts $report [format "%-6d %-8d %-8d %-8s %-10s %s %s" $chain $length $chain_latches [join $clocks ,] \
         [format %.0f [expr {[lindex [lsearch -index 0 -inline $ports $chain] 1] / double($dbu)}]] \
-        [[lindex $chain_groups($chain) 0 0 0] getName]]
+        [[lindex $chain_groups($chain) 0 0 0] getName] [[lindex $chain_groups($chain) end end 0] getName]]
 }
 close $report
 puts [read [set handle [open $report_dir/scan_chains.txt]]][close $handle]

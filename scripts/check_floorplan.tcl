@@ -471,9 +471,43 @@ proc chain_next {net} {
     return [list end {}]
 }
 
+# A flop has a reset when its RESET_B pin leads back, through buffers and
+# inverters, to anything but a tie cell
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    for {set depth 0} {$iterm ne "NULL" && $depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master_name [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master_name]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master_name] && ![string match sg13g2_inv_* $master_name]} {
+            return 1
+        }
+        set iterm [$driver findITerm A]
+    }
+    return 0
+}
+
 # Each chain is traced from its scan_in port. A chain must end at the
 # scan_out port of its own number, change clock only through a lockup latch,
-# and not end on the first stage of a synchronizer.
+# and not end on the first stage of a synchronizer. Its last element must be
+# a flop with a reset, so that scan_out is known after reset in operation.
 set unstitched 0
 foreach inst $scan_flops {
     if {[[$inst findITerm SCD] getNet] eq "NULL"} {
@@ -483,23 +517,28 @@ foreach inst $scan_flops {
 if {$unstitched == [llength $scan_flops]} {
     puts "NOTE  scan_chains            not stitched yet, so chain count and balance are not judged"
 } else {
-    set lengths    {}
-    set on_chain   0
-    set chain_ends 0
-    set unlatched  {}
-    set latches    0
-    set end_faults {}
+    set lengths      {}
+    set on_chain     0
+    set chain_ends   0
+    set unlatched    {}
+    set latches      0
+    set end_faults   {}
+    set reset_faults {}
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         set length 0
         set last_domain {}
         set last_flop {}
+        set last_kind {}
         set latched 0
         set step [list start {}]
         set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
         while {$net ne "NULL" && $length <= [llength $scan_flops]} {
             set step [chain_next $net]
             lassign $step kind element
+            if {$kind in {flop latch}} {
+                set last_kind $kind
+            }
             if {$kind eq "flop"} {
                 set domain [clock_domain $element CLK]
                 if {$last_domain ne {} && $domain ne $last_domain && !$latched && [string range $domain 0 end-2] ne [string range $last_domain 0 end-2]} {
@@ -526,6 +565,11 @@ if {$unstitched == [llength $scan_flops]} {
         if {$last_flop ne {} && [regexp {(^|\.)stage1(\\?\[[0-9]+\\?\])?_reg$} [$last_flop getName]]} {
             lappend end_faults "chain $chain ends on [$last_flop getName]"
         }
+        if {$last_kind eq "latch"} {
+            lappend reset_faults "chain $chain ends on a lockup latch"
+        } elseif {$last_flop ne {} && ![has_reset $last_flop]} {
+            lappend reset_faults "chain $chain ends on [$last_flop getName]"
+        }
     }
     set longest  [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -537,6 +581,8 @@ if {$unstitched == [llength $scan_flops]} {
         "$latches lockup latches, [llength $unlatched] clock changes without one [lrange $unlatched 0 2]"
     result scan_chain_ends [expr {[llength $end_faults] == 0}] \
         "[llength $end_faults] chains end on a synchronizer first stage [lrange $end_faults 0 2]"
+    result scan_end_reset [expr {[llength $reset_faults] == 0}] \
+        "[llength $reset_faults] chains end on an element without reset [lrange $reset_faults 0 2]"
 }
 
 # ======================================================================
