@@ -221,6 +221,21 @@ named in Section 2.
        notes as a pattern-generation constraint.
      - Integration notes, Section 4
      - Stated
+   * - R22
+     - The first global route overflows 27,666 times, over buffer rows 2
+       to 4 and over POWER_0 and POWER_1. Upright traffic between the FFT
+       channel, channels A and B and the east strip has only the two
+       104 um upright channels, the BIST brings the read data of all 15
+       macros to one place, and the power macros span the east strip.
+     - High
+     - Proposed, not yet made: the BIST compares read data in each
+       region and returns pass flags and a line-map slice, the east strip
+       gets an upright path beside the power macros, the test logic is
+       held in a region at the south end of the east strip, and the
+       buffer reader and writer logic is held in channels A and B. This
+       changes the architecture and needs the same review first.
+     - Next global route
+     - Open
 
 2. Status
 =========

@@ -34,7 +34,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Size | 32,000 cells planned, 64,000 locked | 44,169 logic cells, 55,398 with ties | `runs/synth_cells.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,508.96 x 1,568.70 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 576 and 577 flops, 12 lockup latches, flushed in simulation | `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
+| Scan | 16 chains balanced within 5% | 16 chains of 576 and 577 flops, 11 lockup latches, each ending on a reset flop, flushed in simulation | `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
 | Spare cells | every point within 150 um of a cluster | fails: worst point 220.6 um | `runs/spares_1.rst` |
 | Coverage | 90% of lines and branches | 99.2% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | `signoff run --only mutants` |
