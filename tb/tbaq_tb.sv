@@ -844,13 +844,27 @@ module tbaq_tb;
 
     task automatic wait_flush_done();
         logic [31:0] value;
+        logic [31:0] status_value;
         int          polls;
+        int          idle_polls;
         activity = "waiting for flush done";
         polls = 0;
+        idle_polls = 0;
         forever begin
             ahb_read(REG_IRQ_STATUS, value);
             if (value & IRQ_FLUSH_DONE)
                 break;
+
+            // STATUS.flushing holds until flush done, which follows it within a
+            // status snapshot, so a long run of polls without either is a fault
+            ahb_read(REG_STATUS, status_value);
+            if (status_value[2])
+                idle_polls = 0;
+            else
+                idle_polls++;
+            if (idle_polls > 4)
+                fail("STATUS.flushing is low while the flush has not raised flush done");
+
             repeat (8) hclk_edge();
             polls++;
         end
