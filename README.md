@@ -76,7 +76,7 @@ It runs `signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants
 the flow through placement and scan stitching with the floorplan and scan
 checks, `signoff run --early` on the placed database, the four-state reset
 simulation and the scan shift simulation. From a clean checkout it took
-about 25 minutes on this machine, 21 of them in the mutant check. `make place` builds the
+about 27 minutes on this machine, 21 of them in the mutant check. `make place` builds the
 placed database, and `make fourstate` and `make scan-sim` run the
 four-state reset simulation and the scan shift simulation. Every result
 is rebuilt from the committed files into `build/`.
