@@ -24,6 +24,7 @@ global router's total overflow, and DRC count the router's violations.
 Run                        Stage reached     WNS       TNS       Hold      Overflow    DRC        Area
 =========================  ================  ========  ========  ========  ==========  =========  ============
 place                      place             -0.196    -0.769    -0.468                           1,015,716
+place_2 (current RTL)      place             -0.345    -0.819    -0.454                           not recorded
 stitch_1                   stitch                                                                 1,029,280
 spares_1                   spares                                                                 1,053,622
 cts_1                      cts               -0.065    -0.409    0.071                            1,111,625

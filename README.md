@@ -28,7 +28,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.196 ns placed, −0.065 ns after the clock tree | `runs/place_1.rst`, `runs/cts_1.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.345 ns placed on the current RTL; on the earlier RTL −0.196 ns placed and −0.065 ns after the clock tree | `runs/place_2.rst`, `runs/place_1.rst`, `runs/cts_1.rst` |
 | Hold, both corners | ≥ 0 | +0.175 ns slow, +0.071 ns fast after the clock tree | `runs/cts_1.rst` |
 | Routing | no overflow, no DRC | 27,666 global-route overflows; detailed route not run | `runs/groute_1.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 44,169 logic cells, 55,398 with ties | `runs/synth_cells.rst` |
