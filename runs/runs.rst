@@ -28,9 +28,9 @@ place_2 (current RTL)      place             -0.345    -0.819    -0.454         
 stitch_1                   stitch                                                                 1,029,280
 spares_1                   spares                                                                 1,053,622
 cts_1                      cts               -0.065    -0.409    0.071                            1,111,625
-groute_1                   groute (overflow) -4.096    -199.2    -0.854    27,666                 1,111,625
-groute_2                   groute (overflow) -8.379    -599.9    -1.895    12,838                 1,111,625
-groute_3 (what-if)         groute (overflow)                                14,349                 1,111,625
+groute_1                   groute, overflow  -4.096    -199.2    -0.854    27,666                 1,111,625
+groute_2                   groute, overflow  -8.379    -599.9    -1.895    12,838                 1,111,625
+groute_3 (what-if)         groute, overflow                                 14,349                 1,111,625
 fill_1 (trial on place)    gds, fill                                                              1,015,716
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
