@@ -27,6 +27,7 @@
     "rtl/tbaq_ingest.sv",
     "rtl/tbaq_mbist.sv",
     "rtl/tbaq_mbist_diag.sv",
+    "rtl/tbaq_mbist_gather.sv",
     "rtl/tbaq_mbist_pattern.sv",
     "rtl/tbaq_mbist_seq.sv",
     "rtl/tbaq_pack.sv",

@@ -411,8 +411,19 @@ high, and only in a cycle that carries an operation. Every other
 wen high and ren low, and a read drives men and ren high and wen low.
 The shared address and data buses drive every macro, and each macro uses
 their low bits. A read issued with its address in cycle c is taken from
-the wrapper's capture flop in cycle c + 2, selected and registered in the
-BIST at the end of that cycle, and compared in cycle c + 3.
+the wrapper's capture flop in cycle c + 2, selected and registered at the
+end of that cycle, and compared in cycle c + 3.
+
+The selection is made next to the macros. Each region (the FFT row, the
+power macros, the maps, buffer half 0 and buffer half 1) has one read-data
+register as wide as its widest port, loaded every cycle with the OR of its
+ports' capture flops, each gated by a select bit. The BIST drives one
+select bit for each port, high only for the port under test and only for
+a read in flight, so every other region's register reads zero. The
+compare takes the register of the region that holds the macro under
+test, so a fault in another region's register is never charged to that
+macro. Only these five words, 208 bits in all, return to the compare
+logic.
 
 8.2 Resets
 ----------

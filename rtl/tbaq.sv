@@ -443,44 +443,88 @@ module tbaq
     // Test access and memory BIST
     // ------------------------------------------------------------------
 
-    logic [959:0] bist_rdata_a_all;
-    logic [159:0] bist_rdata_b_all;
+    // Each region's read data is reduced to one word next to its macros,
+    // so that only five words travel to the compare logic.
+    logic [14:0]  gather_select_a;
+    logic [4:0]   gather_select_b;
+    logic [31:0]  fft_gather;
+    logic [31:0]  power_gather;
+    logic [15:0]  map_gather;
+    logic [63:0]  buf_gather_0;
+    logic [63:0]  buf_gather_1;
 
-    // read data of every macro port, in BIST macro order, zero-extended to 64 bits
-    assign bist_rdata_a_all = {
-        buf_bist_rdata,
-        48'd0, map_bist_rdata[31:16],
-        48'd0, map_bist_rdata[15:0],
-        32'd0, power_bist_rdata_a[63:32],
-        32'd0, power_bist_rdata_a[31:0],
-        32'd0, fft_bist_rdata_a[95:64],
-        32'd0, fft_bist_rdata_a[63:32],
-        32'd0, fft_bist_rdata_a[31:0]
-    };
+    tbaq_mbist_gather #(
+        .PORTS (6),
+        .WIDTH (32)
+    ) u_gather_fft (
+        .clk      (clk),
+        .select   ({gather_select_b[M_FFT_D32:M_FFT_D128], gather_select_a[M_FFT_D32:M_FFT_D128]}),
+        .rdata    ({fft_bist_rdata_b, fft_bist_rdata_a}),
+        .gathered (fft_gather)
+    );
 
-    assign bist_rdata_b_all = {power_bist_rdata_b, fft_bist_rdata_b};
+    tbaq_mbist_gather #(
+        .PORTS (4),
+        .WIDTH (32)
+    ) u_gather_power (
+        .clk      (clk),
+        .select   ({gather_select_b[M_POWER_1:M_POWER_0], gather_select_a[M_POWER_1:M_POWER_0]}),
+        .rdata    ({power_bist_rdata_b, power_bist_rdata_a}),
+        .gathered (power_gather)
+    );
+
+    tbaq_mbist_gather #(
+        .PORTS (2),
+        .WIDTH (16)
+    ) u_gather_map (
+        .clk      (clk),
+        .select   (gather_select_a[M_MAP_1:M_MAP_0]),
+        .rdata    (map_bist_rdata),
+        .gathered (map_gather)
+    );
+
+    tbaq_mbist_gather #(
+        .PORTS (4),
+        .WIDTH (64)
+    ) u_gather_buf_0 (
+        .clk      (clk),
+        .select   (gather_select_a[M_BUF_0+3:M_BUF_0]),
+        .rdata    (buf_bist_rdata[255:0]),
+        .gathered (buf_gather_0)
+    );
+
+    tbaq_mbist_gather #(
+        .PORTS (4),
+        .WIDTH (64)
+    ) u_gather_buf_1 (
+        .clk      (clk),
+        .select   (gather_select_a[14:M_BUF_0+4]),
+        .rdata    (buf_bist_rdata[511:256]),
+        .gathered (buf_gather_1)
+    );
 
     tbaq_test u_test (
-        .tck          (tck),
-        .rst_tap_n    (rst_tap_n),
-        .tms          (tms),
-        .tdi          (tdi),
-        .tdo          (tdo),
-        .clk          (clk),
-        .rst_core_n   (rst_core_n),
-        .bist_active  (bist_active),
-        .bist_a_men   (bist_a_men),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_addr  (bist_a_addr),
-        .bist_a_din   (bist_a_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_addr  (bist_b_addr),
-        .bist_b_din   (bist_b_din),
-        .bist_rdata_a (bist_rdata_a_all),
-        .bist_rdata_b (bist_rdata_b_all)
+        .tck             (tck),
+        .rst_tap_n       (rst_tap_n),
+        .tms             (tms),
+        .tdi             (tdi),
+        .tdo             (tdo),
+        .clk             (clk),
+        .rst_core_n      (rst_core_n),
+        .bist_active     (bist_active),
+        .bist_a_men      (bist_a_men),
+        .bist_a_wen      (bist_a_wen),
+        .bist_a_ren      (bist_a_ren),
+        .bist_a_addr     (bist_a_addr),
+        .bist_a_din      (bist_a_din),
+        .bist_b_men      (bist_b_men),
+        .bist_b_wen      (bist_b_wen),
+        .bist_b_ren      (bist_b_ren),
+        .bist_b_addr     (bist_b_addr),
+        .bist_b_din      (bist_b_din),
+        .gather_select_a (gather_select_a),
+        .gather_select_b (gather_select_b),
+        .bist_gather     ({buf_gather_1, buf_gather_0, map_gather, power_gather, fft_gather})
     );
 
 endmodule

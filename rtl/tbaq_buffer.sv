@@ -467,20 +467,20 @@ module tbaq_buffer
     // Tags follow each presented read to its data, two cycles later. The odd
     // coefficient is taken one cycle after the even one from the same capture
     // flops, which hold because the next read of that macro is two cycles on.
-    logic       tag_valid [3];
-    logic       tag_odd   [3];
-    logic [2:0] tag_slot  [3];
-    logic       tag_leave [3];
+    logic       tag_valid [4];
+    logic       tag_odd   [4];
+    logic [2:0] tag_slot  [4];
+    logic       tag_leave [4];
     logic       first_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int s = 0; s < 3; s++) begin
+            for (int s = 0; s < 4; s++) begin
                 tag_valid[s] <= 1'b0;
             end
             first_read <= 1'b0;
         end else if (clear) begin
-            for (int s = 0; s < 3; s++) begin
+            for (int s = 0; s < 4; s++) begin
                 tag_valid[s] <= 1'b0;
             end
             first_read <= 1'b0;
@@ -488,6 +488,7 @@ module tbaq_buffer
             tag_valid[0] <= issue_word | issue_odd;
             tag_valid[1] <= tag_valid[0];
             tag_valid[2] <= tag_valid[1];
+            tag_valid[3] <= tag_valid[2];
             first_read   <= issue_word & (read_word == 11'd0);
         end
     end
@@ -496,7 +497,7 @@ module tbaq_buffer
         tag_odd[0]   <= read_phase;
         tag_slot[0]  <= {read_half, read_word[10:9]};
         tag_leave[0] <= read_phase & (read_word[8:0] == MACRO_LAST_WORD);
-        for (int s = 1; s < 3; s++) begin
+        for (int s = 1; s < 4; s++) begin
             tag_odd[s]   <= tag_odd[s-1];
             tag_slot[s]  <= tag_slot[s-1];
             tag_leave[s] <= tag_leave[s-1];
@@ -510,6 +511,8 @@ module tbaq_buffer
     // Prefetch FIFO
     // ==================================================================
 
+    logic [47:0]            half_word [2];
+    logic [15:0]            map_entry;
     logic [47:0]            selected_word;
     logic [23:0]            selected_coefficient;
     logic [ENTRY_WIDTH-1:0] prefetch_head;
@@ -517,8 +520,18 @@ module tbaq_buffer
     logic [3:0]             prefetch_count;
     logic [11:0]            output_index;
 
-    assign selected_word        = macro_rdata[tag_slot[2]][47:0];
-    assign selected_coefficient = tag_odd[2] ? selected_word[47:24] : selected_word[23:0];
+    // Each half selects its macro into a register of its own, placed in its
+    // channel, so that only one word a half leaves the channel. The stage
+    // adds a cycle between a read and its push, which the reservation count
+    // already covers.
+    always_ff @(posedge clk) begin
+        half_word[0] <= macro_rdata[{1'b0, tag_slot[2][1:0]}][47:0];
+        half_word[1] <= macro_rdata[{1'b1, tag_slot[2][1:0]}][47:0];
+        map_entry    <= map_rd_data;
+    end
+
+    assign selected_word        = half_word[tag_slot[3][2]];
+    assign selected_coefficient = tag_odd[3] ? selected_word[47:24] : selected_word[23:0];
 
     tbaq_fifo #(
         .WIDTH (ENTRY_WIDTH),
@@ -527,8 +540,8 @@ module tbaq_buffer
         .clk       (clk),
         .rst_n     (rst_n),
         .clear     (clear),
-        .push      (tag_valid[2]),
-        .push_data ({selected_coefficient, map_rd_data}),
+        .push      (tag_valid[3]),
+        .push_data ({selected_coefficient, map_entry}),
         .pop       (prefetch_pop),
         .head_data (prefetch_head),
         .not_empty (prefetch_not_empty),

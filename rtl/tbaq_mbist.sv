@@ -27,8 +27,9 @@ module tbaq_mbist
     output logic [4:0]   bist_b_ren,
     output logic [7:0]   bist_b_addr,
     output logic [31:0]  bist_b_din,
-    input  logic [959:0] bist_rdata_a,
-    input  logic [159:0] bist_rdata_b,
+    output logic [14:0]  gather_select_a,
+    output logic [4:0]   gather_select_b,
+    input  logic [207:0] bist_gather,
 
     // results, held after the run
     output logic [3:0]   result_macro,
@@ -283,26 +284,27 @@ module tbaq_mbist
     end
 
     tbaq_mbist_diag u_diag (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .clear         (setup),
-        .kind          (kind),
-        .macro         (macro),
-        .read_valid    (read_valid),
-        .read_port_b   (read_port_b),
-        .read_step     (read_step),
-        .read_index    (read_index),
-        .read_value    (read_value),
-        .read_pass     (read_pass),
-        .read_pass_end (read_pass_end),
-        .bist_rdata_a  (bist_rdata_a),
-        .bist_rdata_b  (bist_rdata_b),
-        .macro_error   (macro_error),
-        .march_error_a (march_error_a),
-        .march_error_b (march_error_b),
-        .cross_error   (cross_error),
-        .map_a         (result_map_a),
-        .map_b         (result_map_b)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .clear           (setup),
+        .kind            (kind),
+        .macro           (macro),
+        .read_valid      (read_valid),
+        .read_port_b     (read_port_b),
+        .read_step       (read_step),
+        .read_index      (read_index),
+        .read_value      (read_value),
+        .read_pass       (read_pass),
+        .read_pass_end   (read_pass_end),
+        .gather_select_a (gather_select_a),
+        .gather_select_b (gather_select_b),
+        .bist_gather     (bist_gather),
+        .macro_error     (macro_error),
+        .march_error_a   (march_error_a),
+        .march_error_b   (march_error_b),
+        .cross_error     (cross_error),
+        .map_a           (result_map_a),
+        .map_b           (result_map_b)
     );
 
 endmodule

@@ -21,9 +21,10 @@ module tbaq_mbist_diag
     input  logic [2:0]   read_pass,
     input  logic         read_pass_end,
 
-    // wrapper capture flops
-    input  logic [959:0] bist_rdata_a,
-    input  logic [159:0] bist_rdata_b,
+    // regional read-data registers and their port selects
+    output logic [14:0]  gather_select_a,
+    output logic [4:0]   gather_select_b,
+    input  logic [207:0] bist_gather,
 
     output logic         macro_error,
     output logic         march_error_a,
@@ -56,9 +57,11 @@ module tbaq_mbist_diag
     end
 
     // ------------------------------------------------------------------
-    // Read select and expected word
+    // Port select and expected word
     // ------------------------------------------------------------------
 
+    logic        valid1;
+    logic        port_b1;
     logic        valid2;
     logic        port_b2;
     logic [2:0]  step2;
@@ -66,19 +69,38 @@ module tbaq_mbist_diag
     logic        value2;
     logic [2:0]  pass2;
     logic        pass_end2;
-    logic [63:0] rdata_a2;
-    logic [31:0] rdata_b2;
-    logic [2:0]  macro_b;
+    logic [14:0] macro_bit;
     logic [63:0] pattern_expected;
     logic        unused_pattern_write;
     logic [8:0]  unused_pattern_addr;
     logic [63:0] unused_pattern_data;
 
+    assign valid1    = tag1[TAG_WIDTH-1];
+    assign port_b1   = tag1[TAG_WIDTH-2];
+    assign macro_bit = 15'd1 << macro;
+
     assign {valid2, port_b2, step2, index2, value2, pass2, pass_end2} = tag2;
 
-    assign rdata_a2 = bist_rdata_a[64*macro +: 64];
-    assign macro_b  = (macro <= 4'd4) ? macro[2:0] : 3'd0;
-    assign rdata_b2 = bist_rdata_b[32*macro_b +: 32];
+    // The regional registers load the selected port while tag2 is current,
+    // in place of one central read-data register, so that each region
+    // returns one word instead of every macro's word. A select is high only
+    // for a read in flight, so the regions stay quiet in operation.
+    logic [4:0] region_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gather_select_a <= '0;
+            gather_select_b <= '0;
+            region_select   <= '0;
+        end else begin
+            gather_select_a <= (valid1 && !port_b1) ? macro_bit : 15'd0;
+            gather_select_b <= (valid1 && port_b1) ? macro_bit[4:0] : 5'd0;
+            region_select   <= {|macro_bit[14:11], |macro_bit[10:7], |macro_bit[6:5], |macro_bit[4:3], |macro_bit[2:0]};
+        end
+    end
+
+    // No port is selected without a read in flight
+    assert property (@(posedge clk) disable iff (!rst_n) valid2 || ((gather_select_a == '0) && (gather_select_b == '0)));
 
     tbaq_mbist_pattern u_pattern (
         .kind     (kind),
@@ -118,9 +140,17 @@ module tbaq_mbist_diag
     end
 
     always_ff @(posedge clk) begin
-        rdata3    <= port_b2 ? {32'd0, rdata_b2} : rdata_a2;
         expected3 <= (step2 == STEP_MARCH) ? {64{value2}} : pattern_expected;
     end
+
+    // Only the region of the macro under test is read, so that a fault in
+    // another region's register cannot be charged to this macro.
+    // Regions: FFT, power, maps, buffer half 0, buffer half 1.
+    assign rdata3 = ({32'd0, bist_gather[31:0]}    & {64{region_select[0]}})
+                  | ({32'd0, bist_gather[63:32]}   & {64{region_select[1]}})
+                  | ({48'd0, bist_gather[79:64]}   & {64{region_select[2]}})
+                  | (bist_gather[143:80]           & {64{region_select[3]}})
+                  | (bist_gather[207:144]          & {64{region_select[4]}});
 
     // ------------------------------------------------------------------
     // Compare

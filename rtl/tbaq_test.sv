@@ -27,8 +27,9 @@ module tbaq_test (
     output logic [4:0]   bist_b_ren,
     output logic [7:0]   bist_b_addr,
     output logic [31:0]  bist_b_din,
-    input  logic [959:0] bist_rdata_a,
-    input  logic [159:0] bist_rdata_b
+    output logic [14:0]  gather_select_a,
+    output logic [4:0]   gather_select_b,
+    input  logic [207:0] bist_gather
 );
 
     // ------------------------------------------------------------------
@@ -98,30 +99,31 @@ module tbaq_test (
     // ------------------------------------------------------------------
 
     tbaq_mbist u_mbist (
-        .clk          (clk),
-        .rst_n        (rst_core_n),
-        .request      (request_clk),
-        .command      (command),
-        .acknowledge  (acknowledge_clk),
-        .done         (done_clk),
-        .bist_active  (bist_active),
-        .bist_a_men   (bist_a_men),
-        .bist_a_wen   (bist_a_wen),
-        .bist_a_ren   (bist_a_ren),
-        .bist_a_addr  (bist_a_addr),
-        .bist_a_din   (bist_a_din),
-        .bist_b_men   (bist_b_men),
-        .bist_b_wen   (bist_b_wen),
-        .bist_b_ren   (bist_b_ren),
-        .bist_b_addr  (bist_b_addr),
-        .bist_b_din   (bist_b_din),
-        .bist_rdata_a (bist_rdata_a),
-        .bist_rdata_b (bist_rdata_b),
-        .result_macro (result_macro),
-        .result_pass  (result_pass),
-        .result_flags (result_flags),
-        .result_map_a (result_map_a),
-        .result_map_b (result_map_b)
+        .clk             (clk),
+        .rst_n           (rst_core_n),
+        .request         (request_clk),
+        .command         (command),
+        .acknowledge     (acknowledge_clk),
+        .done            (done_clk),
+        .bist_active     (bist_active),
+        .bist_a_men      (bist_a_men),
+        .bist_a_wen      (bist_a_wen),
+        .bist_a_ren      (bist_a_ren),
+        .bist_a_addr     (bist_a_addr),
+        .bist_a_din      (bist_a_din),
+        .bist_b_men      (bist_b_men),
+        .bist_b_wen      (bist_b_wen),
+        .bist_b_ren      (bist_b_ren),
+        .bist_b_addr     (bist_b_addr),
+        .bist_b_din      (bist_b_din),
+        .gather_select_a (gather_select_a),
+        .gather_select_b (gather_select_b),
+        .bist_gather     (bist_gather),
+        .result_macro    (result_macro),
+        .result_pass     (result_pass),
+        .result_flags    (result_flags),
+        .result_map_a    (result_map_a),
+        .result_map_b    (result_map_b)
     );
 
 endmodule
