@@ -29,8 +29,8 @@ define run
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: all synth scan floorplan pdn place stitch spares cts groute droute final image images \
-        check-floorplan check-scan check-spares early ci-flow clean-flow
+.PHONY: all synth scan floorplan pdn place stitch spares cts groute droute final views image images \
+        check-floorplan check-scan check-spares check-final early ci-flow clean-flow signoff
 
 all: place
 
@@ -122,6 +122,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 	$(call run,fill,klayout -zz -r flow/fill.py -rd gds=$(BUILD_DIR)/unfilled.gds -rd filled=$(BUILD_DIR)/final.gds \
 		-rd areas=$(BUILD_DIR)/final_fill_areas.txt)
 
+# Hand-off views, one timing corner a session
+views: $(BUILD)/views/tbaq_slow.lib $(BUILD)/views/tbaq_typ.lib $(BUILD)/views/tbaq_fast.lib
+
+$(BUILD)/views/tbaq_%.lib: $(BUILD)/final.gds flow/views.tcl $(SDC)
+	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
 # Layout picture of the placed block
 KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -179,6 +185,22 @@ ci-flow: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Full sign-off from the filled GDS, then the project's own checks on the
+# final database. Every part runs, and the target fails if any part fails.
+signoff: $(BUILD)/final.gds views
+	@status=0; \
+	signoff run signoff/tbaq.toml || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	exit $$status
+
+# Floorplan, scan and spare-cell targets on the final database
+check-final: $(BUILD)/final.odb
+	$(call run,check_final,env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call run,check_final_spares,env CHECK_DB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_spares.tcl)
+	@grep -h "CHECK\|SPARE" $(LOGS)/check_final.log $(LOGS)/check_final_spares.log
 
 # ======================================================================
 # Own simulations and the test command

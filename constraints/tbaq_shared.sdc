@@ -30,7 +30,11 @@ set scan_outputs    [get_ports {scan_out[*]}]
 # Drivers and loads, clocks included
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views leave the driver out, since their models would
+# count it into every arc
+if {![info exists ::views_without_driver]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

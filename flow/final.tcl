@@ -55,6 +55,7 @@ if {[info exists ::env(FLOW_HOME)]} {
     set flow_home /opt/orfs/flow
 }
 extract_parasitics -ext_model_file $flow_home/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
 set_propagated_clock [all_clocks]
 source $project_root/flow/report.tcl
 report_clock_tree final
