@@ -133,10 +133,13 @@ named in Section 2.
        site, and the corner macro by the keep-out 160 um.
      - High
      - Back channels of at least 40 um, no buffer macro by the keep-out,
-       spare clusters placed from the channel geometry.
+       spare clusters placed from the channel geometry, and a strip of a
+       halo and two rows behind every macro on the north or south core
+       edge that is too tall for a cluster to reach across (R27).
      - ``scripts/check_spares.tcl`` on every placed database
-     - Fails: worst point 220.6 um from a
-       cluster (``runs/spares_1.rst``)
+     - Passes on the spare-cell database of the committed floorplan: worst
+       point 147.6 um from a cluster, 162 clusters. Not yet run on a
+       routed database
    * - R12
      - A 40 um pin channel between two 784 um buffer macros was 89% full
        with capture flops, multiplexers and one tie cell a pin.
@@ -228,14 +231,73 @@ named in Section 2.
        104 um upright channels, the BIST brings the read data of all 15
        macros to one place, and the power macros span the east strip.
      - High
-     - Proposed, not yet made: the BIST compares read data in each
-       region and returns pass flags and a line-map slice, the east strip
-       gets an upright path beside the power macros, the test logic is
-       held in a region at the south end of the east strip, and the
-       buffer reader and writer logic is held in channels A and B. This
-       changes the architecture and needs the same review first.
-     - Next global route
+     - Regional BIST read-data registers (R23), a registered read word for
+       each buffer half (R24), one east upright channel and an upright
+       path beside the power macros (R25), edge strips behind the FFT row
+       and the north buffer row (R26), and back channels and edge strips
+       blocked while the logic is placed (R27). The upright passages
+       across each buffer row still sum to about 233 um, which the
+       outline fixes.
+     - Global routes groute_4 to groute_12 (``runs/groute_4.rst``)
      - Open
+   * - R23
+     - The compare stage selected the macro under test from 1,120 bits of
+       capture flops in one place, so 64 bits of every buffer macro
+       crossed the buffer block.
+     - High
+     - Five regional read-data registers (FFT row, power macros, maps,
+       each buffer half) load the OR of their ports' capture flops, each
+       gated by a select that is high only for the port under test and a
+       read in flight. 208 bits return (BIST description, Section 8.1).
+     - Bench runs ``mbist`` and ``mbist_diag``, and the RTL assertion that
+       no port is selected without a read in flight
+     - Passes
+   * - R24
+     - A stuck bit in one region's register would be reported as a line
+       fault of every macro, because the compare took the OR of all five
+       registers.
+     - Low
+     - The compare takes only the register of the region that holds the
+       macro under test.
+     - No bench run forces a regional register, so this rests on the RTL
+       as read
+     - Open
+   * - R25
+     - The buffer reader selected its word from the capture flops of all
+       eight macros at the prefetch FIFO in channel B, so 4 x 48 bits of
+       half 0 crossed buffer rows 2 and 3.
+     - High
+     - Each half selects its word into a register of its own, one cycle
+       before the push. The reservation count already covers the cycle.
+     - Bench run ``workload`` (samples_per_cycle 1.0000) and the window
+       assertion
+     - Passes
+   * - R26
+     - Moving the west channel east does not add upright capacity, since
+       the passages across a buffer row sum to the core width less two
+       buffer columns, the halo gap and a two-port macro. All traffic of
+       the east strip also shares the one east channel while the power
+       macros stand on the core's east edge.
+     - High
+     - The power macros stand 60 um from the east edge, so the strip's own
+       upright traffic has a path, and the east channel keeps the rest.
+       Demand is cut by R23, R25 and R27. An 80 um routing channel without
+       cells beside the buffer block, and registers held beside it, were
+       tried and did not lower the overflow (groute_11 and groute_12).
+     - Global routes groute_6 to groute_12
+     - Open
+   * - R27
+     - A 30 um strip behind the maps costs the quantizer channel 34 um for
+       no gain in spare-cell reach, and the placer fills back channels and
+       edge strips with logic that can reach its neighbours only across a
+       macro.
+     - Medium
+     - The maps stay flush with the north edge, the strips are a halo and
+       two rows deep, and back channels and strips are blocked while the
+       logic is placed and opened for the spare cells.
+     - Floorplan check, spare-cell check, placement picture
+       ``runs/place_6.png``
+     - Passes
 
 2. Status
 =========

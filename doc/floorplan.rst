@@ -11,20 +11,23 @@ Tickhill-TBAQ floorplan
 =========
 
 The block is a 1.6:1 rectangle, long side east to west, holding 15 SRAM
-macros and about 45,600 standard cells after scan replacement. The three
+macros and about 46,000 standard cells after scan replacement. The three
 FFT delay macros form a row along the south edge with their pins facing
-north into the FFT channel. The eight buffer macros stand west and centre
+north into the FFT channel. The eight buffer macros stand on the west edge
 in two columns of four rows, the first pair of rows facing channel A and
-the second pair facing channel B. The power, map and control logic share an
-east strip whose north-east corner is a keep-out for the chip's process and
-temperature monitor. Samples enter on the west edge, codes leave on the east
-edge, and every other port is on the south edge east of the FFT row.
+the second pair facing channel B. East of the buffer block an upright
+channel joins the FFT channel, channels A and B and the east strip. The
+power, map and control logic share the east strip, whose north-east corner
+is a keep-out for the chip's process and temperature monitor. The power
+macros stand 60 um from the core's east edge, so that the strip has an
+upright path of its own. Samples enter on the west
+edge, codes leave on the east edge, and every other port is on the south
+edge east of the FFT row.
 
-Every figure in this document comes from the flow's own reports
-(``build/flow/reports/floorplan.txt`` and the placed timing report) for the
-RTL as synthesized on 22 December 2026. The outline is derived again from
-the measured cell area at every run until RTL freeze, so the figures move
-with the RTL.
+Every figure in this document comes from the flow's own report
+(``build/flow/reports/floorplan.txt``) for the RTL as committed on
+23 December 2026. The outline is derived again from the measured cell area
+at every run until RTL freeze, so the figures move with the RTL.
 
 2. Outline
 ==========
@@ -44,10 +47,10 @@ Term                                        Area (um²)
 Macros, 5 two-port, 2 maps, 8 buffers       1,738,407
 Halos of 10 um                              260,334
 Keep-out, 160 x 160 um                      25,600
-Standard cells after scan replacement       970,370
+Standard cells after scan replacement       987,572
 Spare-cell allowance                        13,000
-Cells and spares divided by 0.53            1,855,415
-Core area                                   3,879,757
+Cells and spares divided by 0.53            1,887,873
+Core area                                   3,917,587
 ==========================================  ===============
 
 2.2 Dimensions
@@ -61,23 +64,12 @@ height to the 3.78 um row. The resulting dimensions are listed below.
 ======================  ==========  ==========
 Item                    Width (um)  Height (um)
 ======================  ==========  ==========
-Die                     2,508.48    1,568.70
-Core                    2,498.88    1,553.58
+Die                     2,519.04    1,576.26
+Core                    2,509.44    1,561.14
 ======================  ==========  ==========
 
-The die ratio is 1.599:1. The starting utilization of the free core is
-52.9% with the spare allowance and 52.3% without it.
-
-2.3 Fit of the arrangement
---------------------------
-
-The arrangement needs a core at least 2,452.8 um wide (two buffer columns of
-784.48 um with a 20 um halo gap, one two-port macro of 702.83 um, and two
-upright channels of 80 um) and 1,182.3 um high on the west side (the FFT row,
-four buffer rows and the minimum FFT, A, back and B channels). The 53%
-outline is 46.1 um wider and 371.3 um higher than that, so the arrangement
-fits without a change of halo or channel minimum. The surplus goes to the
-channels as described in Section 4.
+The die ratio is 1.598:1. The starting utilization of the free core is
+52.9% with the spare allowance.
 
 3. Macro arrangement
 ====================
@@ -91,28 +83,30 @@ next table.
 =========================  =======================  ========  ========  ======  ======================
 Instance                   Name                     x (um)    y (um)    Orient  Pins face
 =========================  =======================  ========  ========  ======  ======================
-u_fft.fft_d128.u_macro     FFT_D128                 4.80      7.56      MX      FFT channel
-u_fft.fft_d64.u_macro      FFT_D64                  727.68    7.56      MX      FFT channel
-u_fft.fft_d32.u_macro      FFT_D32                  1,450.56  7.56      MX      FFT channel
-u_buffer.buf_0.u_macro     BUF_0                    108.48    491.40    MX      Channel A
-u_buffer.buf_1.u_macro     BUF_1                    912.96    491.40    MX      Channel A
-u_buffer.buf_2.u_macro     BUF_2                    108.48    820.26    R0      Channel A
-u_buffer.buf_3.u_macro     BUF_3                    912.96    820.26    R0      Channel A
-u_buffer.buf_4.u_macro     BUF_4                    108.48    1,054.62  MX      Channel B
-u_buffer.buf_5.u_macro     BUF_5                    912.96    1,054.62  MX      Channel B
-u_buffer.buf_6.u_macro     BUF_6                    108.48    1,368.36  R0      Channel B
-u_buffer.buf_7.u_macro     BUF_7                    912.96    1,368.36  R0      Channel B
-u_power.power_0.u_macro    POWER_0                  1,800.48  491.40    MX      Allocator channel
-u_power.power_1.u_macro    POWER_1                  1,800.48  1,134.00  R0      Allocator channel
-u_alloc.map_0.u_macro      MAP_0                    1,800.48  1,440.18  R0      Quantizer channel
-u_alloc.map_1.u_macro      MAP_1                    2,057.28  1,440.18  R0      Quantizer channel
+u_fft.fft_d128.u_macro     FFT_D128                 4.80      26.46     MX      FFT channel
+u_fft.fft_d64.u_macro      FFT_D64                  727.68    26.46     MX      FFT channel
+u_fft.fft_d32.u_macro      FFT_D32                  1,450.56  26.46     MX      FFT channel
+u_buffer.buf_0.u_macro     BUF_0                    4.80      495.18    MX      Channel A
+u_buffer.buf_1.u_macro     BUF_1                    809.28    495.18    MX      Channel A
+u_buffer.buf_2.u_macro     BUF_2                    4.80      816.48    R0      Channel A
+u_buffer.buf_3.u_macro     BUF_3                    809.28    816.48    R0      Channel A
+u_buffer.buf_4.u_macro     BUF_4                    4.80      1,050.84  MX      Channel B
+u_buffer.buf_5.u_macro     BUF_5                    809.28    1,050.84  MX      Channel B
+u_buffer.buf_6.u_macro     BUF_6                    4.80      1,357.02  R0      Channel B
+u_buffer.buf_7.u_macro     BUF_7                    809.28    1,357.02  R0      Channel B
+u_power.power_0.u_macro    POWER_0                  1,751.04  495.18    MX      Allocator channel
+u_power.power_1.u_macro    POWER_1                  1,751.04  1,137.78  R0      Allocator channel
+u_alloc.map_0.u_macro      MAP_0                    1,751.04  1,447.74  R0      Quantizer channel
+u_alloc.map_1.u_macro      MAP_1                    2,007.84  1,447.74  R0      Quantizer channel
 =========================  =======================  ========  ========  ======  ======================
 
-The FFT row and the two buffer columns stand flush with the core's south and
-north edges, so no halo is spent there. POWER_0 and POWER_1 face each other
-across the allocator channel. MAP_0 and MAP_1 stand on the north edge of the
-east strip, west of the keep-out, with their pins facing the quantizer
-channel. The nearest buffer macro (BUF_7) is 643 um from the keep-out.
+The FFT row and buffer row 4 stand a halo and two rows (17.56 um) from the
+core's south and north edges, so that spare cells can stand behind them.
+The maps stand flush with the north edge, because with their halo they are
+128.8 um tall and a cluster in the quantizer channel reaches across them.
+The power macros face each other across the allocator channel, 60.4 um
+from the core's east edge. The nearest buffer macro (BUF_7) is 721 um from
+the keep-out.
 
 4. Channels
 ===========
@@ -123,7 +117,7 @@ multiplexers, tie cells, hold buffers and spare cells of the macros that
 face it. A back channel must be at least 40 um, so that 20 um of sites lie
 between the halos for spare cells. The need of a channel is the cell area of
 the units it serves divided by 0.53 and by the channel's length. The height
-left on the west side (216.2 um) is given half to the FFT channel and a
+left on the west side (185.8 um) is given half to the FFT channel and a
 quarter to each buffer channel. In the east strip the allocator channel gets
 its need and the quantizer channel the rest. The widths are listed in the
 next table.
@@ -131,40 +125,37 @@ next table.
 =====================  ==========  =========  ===========  ========================================
 Channel                Width (um)  Min (um)   Need (um)    Logic
 =====================  ==========  =========  ===========  ========================================
-FFT channel            346.9       80         235.1        FFT, ingest
-Channel A              137.5       80         59.5         Buffer half 0, quantizer reads
+FFT channel            331.8       80         237.9        FFT, ingest, test access and BIST
+Channel A              130.0       80         63.1         Buffer half 0, quantizer reads
 Back channel           43.0        40                      Spare cells
-Channel B              122.4       80         59.5         Buffer half 1, quantizer reads
-Allocator channel      505.6       80         502.9        Allocator, power accumulation
-Quantizer channel      169.2       80         377.0        Quantizer, packer
-West upright channel   103.7       80                      FFT to buffer links
-East upright channel   103.0       80                      Buffer, quantizer and allocator links
+Channel B              114.8       80         63.1         Buffer half 1, quantizer reads
+Allocator channel      505.6       80         502.0        Allocator, power accumulation
+Quantizer channel      173.0       80         374.2        Quantizer, packer
+East upright channel   157.3       80                      Buffer, quantizer and BIST links
+East path              60.4                                East strip's own upright links
 =====================  ==========  =========  ===========  ========================================
 
-The quantizer channel is 207.8 um short of the need of the quantizer and
+The quantizer channel is 201 um short of the need of the quantizer and
 packer at 53%. The placer spreads their remaining cells into the east
-upright channel and the east ends of channels A and B, which hold about
-twice their own need.
+upright channel and the east ends of channels A and B.
 
-The cell density of each region after detailed placement (cell area over
-the area of the rows in the region) is given in the next table. It was
-measured on the placed database and agrees with the layout picture, in
-which the west upright channel and the south-east port corner are the
-only regions with large empty stretches.
+4.1 Upright passages
+--------------------
 
-=====================  ==============  ==============  ========
-Region                 Rows (um²)      Cells (um²)     Density
-=====================  ==============  ==============  ========
-FFT channel            817,885         455,561         55.7%
-Channel A              180,188         111,152         61.7%
-Back channel           30,031          15,700          52.3%
-Channel B              156,163         79,275          50.8%
-West upright channel   102,317         31,240          30.5%
-East upright channel   96,960          53,311          55.0%
-Allocator channel      340,236         209,904         61.7%
-Quantizer channel      99,259          45,848          46.2%
-South-east port area   46,548          12,452          26.8%
-=====================  ==============  ==============  ========
+Nothing can be routed upright over a macro. Metal2 and Metal3 are blocked
+over the whole macro, and the global router counts Metal4 as blocked over
+the whole macro too, because it takes the bounding box of the macro's
+Metal4 obstructions. Every net between two buffer channels, or between the
+FFT channel and channel A, must therefore pass the 20 um halo gap between
+the buffer columns or the east upright channel. The two sum to 177 um at
+every buffer row, and the east channel also holds cells. The outline fixes
+this sum, because the core width less two buffer columns, the halo gap and
+a two-port macro is all that is left for upright passages. The global
+routes of this arrangement overflow over the buffer rows
+(``runs/groute_4.rst``), which is the open item of this floorplan.
+
+Back channels and edge strips hold only spare cells. They are blocked while
+the logic is placed, and opened again for the spare-cell stage.
 
 5. Ports
 ========
@@ -176,11 +167,11 @@ table.
 ===============================================  ======  ==============================================
 Ports                                            Edge    Region
 ===============================================  ======  ==============================================
-smp_valid, smp_ready, smp_i, smp_q,              West    154.5 to 481.4 um, the FFT channel's west end
+smp_valid, smp_ready, smp_i, smp_q,              West    173.4 to 485.2 um, the FFT channel's west end
 smp_line_start
-code_valid, code_ready, code_data, code_last     East    1,281.0 to 1,391.1 um, beside the quantizer
+code_valid, code_ready, code_data, code_last     East    1,284.8 to 1,398.7 um, beside the quantizer
                                                          channel and below the keep-out
-AHB-Lite, TAP, scan, clocks and resets           South   2,163.3 to 2,493.7 um, east of the FFT row
+AHB-Lite, TAP, scan, clocks and resets           South   2,163.3 to 2,504.2 um, east of the FFT row
 ===============================================  ======  ==============================================
 
 6. Keep-out
@@ -240,7 +231,10 @@ the supply connection of every instance, the absence of TopMetal2 and the
 scan replacement of every flop. Chain count and balance are judged once
 the chains are stitched after placement.
 
-On 22 December 2026 both databases passed. A copy of the grid database with
+A back edge that faces the core edge must have a strip of a halo and two
+rows behind it, unless the macro with its halo is shorter than the
+spare-cell reach less two rows. On 22 December 2026 both databases passed
+the check as it then stood. A copy of the grid database with
 BUF_3 turned to R180, FFT_D64 moved 15 um west and one cell moved into the
 keep-out failed with nine findings (orientation, two macro positions, a pin
 channel, four halo gaps and the keep-out contents).
@@ -248,7 +242,10 @@ channel, four halo gaps and the keep-out contents).
 9. First placement
 ==================
 
-Placement is global (timing-driven), then each SRAM read data capture flop
+This section describes the first placement, on the floorplan of
+22 December 2026 (upright channels of 104 um west and east of the buffer
+block, ``runs/place_1.rst``). The later placements are recorded in
+``runs/``. Placement is global (timing-driven), then each SRAM read data capture flop
 is moved in front of its macro pin, then design repair and detailed
 placement follow. Timing below was measured with ideal clocks, the
 placement parasitic estimate, 5% derates and the specification's

@@ -125,6 +125,7 @@ lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] two_port_width two_port_hei
 lassign [macro_size RM_IHPSG13_1P_512x64_c2_bm_bist] buffer_width buffer_height
 lassign [macro_size RM_IHPSG13_1P_256x16_c2_bm_bist] map_width map_height
 set halo_gap [expr {2 * $macro_halo}]
+set edge_strip [expr {$macro_halo + $edge_strip_rows * $row_height}]
 
 # Channel widths needed by the logic that each channel holds, at the target utilization
 proc channel_need {area length} {
@@ -143,7 +144,7 @@ set channel_b     $channel_a
 set back_channel  $back_channel_min
 
 # Height left over in the west and centre goes half to the FFT channel and a quarter to each buffer channel
-set west_height [expr {$two_port_height + $fft_channel + 4 * $buffer_height + $channel_a + $back_channel + $channel_b}]
+set west_height [expr {2 * $edge_strip + $two_port_height + $fft_channel + 4 * $buffer_height + $channel_a + $back_channel + $channel_b}]
 set spare_height [expr {$core_height - $west_height}]
 if {$spare_height < 0} {
     error [format "Macro arrangement needs %.1f um of height, the core has %.1f um" $west_height $core_height]
@@ -152,13 +153,19 @@ set fft_channel [expr {$fft_channel + $spare_height / 2}]
 set channel_a   [expr {$channel_a + $spare_height / 4}]
 set channel_b   [expr {$channel_b + $spare_height / 4}]
 
-# Width left over beside the buffer block is split between the west and the east upright channels
+# The buffer block stands on the core's west edge, and the width left beside
+# it forms an upright channel between the block and the east strip and a
+# path between the power macros and the east edge. Nearly all traffic across
+# the buffer rows runs between the east end of the FFT channel, channels A
+# and B and the east strip, so a west channel would carry little of it, and
+# the path keeps the strip's own upright traffic out of the channel.
 set spare_width     [expr {$core_width - 2 * $buffer_width - $halo_gap - $two_port_width}]
-set west_channel    [expr {$spare_width / 2}]
-set east_channel    [expr {$spare_width - $west_channel}]
-if {$west_channel < $upright_channel_min} {
+set west_channel    0.0
+set east_path       $east_path_min
+set east_channel    [expr {$spare_width - $east_path}]
+if {$east_channel < $upright_channel_min} {
     error [format "Macro arrangement needs %.1f um of width, the core has %.1f um" \
-        [expr {$core_width - $spare_width + 2 * $upright_channel_min}] $core_width]
+        [expr {$core_width - $spare_width + $upright_channel_min + $east_path_min}] $core_width]
 }
 
 # Rows, from south to north, as macro edge heights above the core. Each is
@@ -170,18 +177,18 @@ proc up {value pitch} {
 proc down {value pitch} {
     return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
-set fft_row_y    0.0
-set buffer_row_1 [up [expr {$two_port_height + $fft_channel}] $row_height]
+set fft_row_y    [up $edge_strip $row_height]
+set buffer_row_1 [up [expr {$fft_row_y + $two_port_height + $fft_channel}] $row_height]
 set buffer_row_2 [up [expr {$buffer_row_1 + $buffer_height + $channel_a}] $row_height]
 set buffer_row_3 [up [expr {$buffer_row_2 + $buffer_height + $back_channel}] $row_height]
-set buffer_row_4 [down [expr {$core_height - $buffer_height}] $row_height]
+set buffer_row_4 [down [expr {$core_height - $edge_strip - $buffer_height}] $row_height]
 if {$buffer_row_4 - $buffer_row_3 - $buffer_height < $pin_channel_min} {
     error "Channel B is narrower than $pin_channel_min um after rounding"
 }
 
-set west_column   [up $west_channel $site_width]
+set west_column   0.0
 set centre_column [up [expr {$west_column + $buffer_width + $halo_gap}] $site_width]
-set east_strip    [down [expr {$core_width - $two_port_width}] $site_width]
+set east_strip    [down [expr {$core_width - $east_path - $two_port_width}] $site_width]
 set fft_column_2  [up [expr {$two_port_width + $halo_gap}] $site_width]
 set fft_column_3  [up [expr {$fft_column_2 + $two_port_width + $halo_gap}] $site_width]
 
@@ -200,12 +207,11 @@ if {$quant_channel < $pin_channel_min} {
         [expr {$core_height - $quant_channel + $pin_channel_min}] $core_height]
 }
 # Channel widths as placed, macro edge to macro edge
-set fft_channel   [expr {$buffer_row_1 - $two_port_height}]
+set fft_channel   [expr {$buffer_row_1 - $fft_row_y - $two_port_height}]
 set channel_a     [expr {$buffer_row_2 - $buffer_row_1 - $buffer_height}]
 set back_channel  [expr {$buffer_row_3 - $buffer_row_2 - $buffer_height}]
 set channel_b     [expr {$buffer_row_4 - $buffer_row_3 - $buffer_height}]
 set alloc_channel [expr {$power_1_y - $power_0_y - $two_port_height}]
-set west_channel  $west_column
 set east_channel  [expr {$east_strip - $centre_column - $buffer_width}]
 
 set map_1_x [up [expr {$east_strip + $map_width + $halo_gap}] $site_width]
@@ -309,7 +315,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Samples enter at the west end of the FFT channel
-set sample_y0 [expr {$core_y0 + $two_port_height + $macro_halo}]
+set sample_y0 [expr {$core_y0 + $fft_row_y + $two_port_height + $macro_halo}]
 set sample_y1 [expr {$core_y0 + $buffer_row_1 - $macro_halo}]
 set_io_pin_constraint -pin_names $sample_ports -region left:$sample_y0-$sample_y1
 
@@ -350,6 +356,8 @@ foreach {label value} [list \
     quant_channel_um      $quant_channel \
     west_channel_um       $west_channel \
     east_channel_um       $east_channel \
+    east_path_um          [expr {$core_width - $east_strip - $two_port_width}] \
+    edge_strip_um         $edge_strip \
     fft_need_um           $fft_need \
     buffer_need_um        $buffer_need \
     alloc_need_um         $alloc_need \

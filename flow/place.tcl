@@ -10,6 +10,55 @@ routing_setup
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------
+# Back channels and edge strips
+# ----------------------------------------------------------------------
+
+# The rows behind a macro reach the logic only across a macro, where nothing
+# can run upright, so they are kept for spare cells. They are blocked while
+# the logic is placed and opened again for the spare-cell stage.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {round($macro_halo * $dbu)}]
+set core  [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+set back_blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set y_high [expr {[$box yMin] - $halo}]
+        set y_low  [$core yMin]
+        foreach other $macro_boxes {
+            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMax] <= [$box yMin]} {
+                set y_low [expr {max($y_low, [$other yMax] + $halo)}]
+            }
+        }
+    } else {
+        set y_low  [expr {[$box yMax] + $halo}]
+        set y_high [$core yMax]
+        foreach other $macro_boxes {
+            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMin] >= [$box yMax]} {
+                set y_high [expr {min($y_high, [$other yMin] - $halo)}]
+            }
+        }
+    }
+    set depth [expr {double($y_high - $y_low) / $dbu}]
+    if {$depth > 0 && $depth < $pin_channel_min} {
+        lappend back_blockages [odb::dbBlockage_create $block \
+            [expr {max([$core xMin], [$box xMin] - $halo)}] $y_low [expr {min([$core xMax], [$box xMax] + $halo)}] $y_high]
+    }
+}
+puts "Back channels and edge strips blocked for placement: [llength $back_blockages]"
+
+# ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
 
@@ -78,6 +127,10 @@ set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+foreach blockage $back_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 global_connect
 save_stage place

@@ -111,6 +111,14 @@ set pin_channel_min     80.0
 set back_channel_min    40.0
 set upright_channel_min 80.0
 
+# Rows behind a macro on the core's north or south edge, for spare cells,
+# where the macro is too tall for a cluster in its pin channel to reach the edge
+set edge_strip_rows     2
+set spare_reach         150.0
+
+# Upright path between the power macros and the core's east edge
+set east_path_min       60.0
+
 # North-east keep-out for the chip's process and temperature monitor
 set keepout_size        160.0
 set keepout_layers      {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -32,6 +32,16 @@ groute_1                   groute, overflow  -4.096    -199.2    -0.854    27,66
 groute_2                   groute, overflow  -8.379    -599.9    -1.895    12,838                 1,111,625
 groute_3 (what-if)         groute, overflow                                 14,349                 1,111,625
 fill_1 (trial on place)    gds, fill                                                              1,015,716
+groute_4                   groute, overflow  +0.039    0.000     0.074     29,209                 not recorded
+groute_5                   groute, overflow  -0.990    -44.38    -0.378    26,187                 not recorded
+groute_6                   groute, overflow  +0.009    0.000     0.064     27,416                 not recorded
+groute_7                   groute, overflow  -0.079    -0.079    0.065     79,712                 not recorded
+groute_8                   groute, overflow  -0.190    -0.190    0.071     20,982                 not recorded
+groute_9                   groute, overflow  -0.118    -0.118    0.066     21,083                 not recorded
+groute_10                  groute, overflow  +0.024    0.000     0.073     45,703                 not recorded
+groute_11                  groute, overflow  +0.041    0.000               23,285                 not recorded
+groute_12                  groute, overflow  +0.014    0.000     0.065     23,170                 not recorded
+groute_13                  groute, overflow  +0.074    0.000     0.051     22,953                 not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -39,7 +49,10 @@ started and no DRC count exists. groute_2 is an experiment with lower
 capacity adjustments, and groute_3 one without the long BIST read-data
 connections (its overflow is the sum over the router's report, not its
 table). fill_1 streamed and filled the placed layout to try
-the GDS and fill scripts.
+the GDS and fill scripts. For groute_4 to groute_13 the timing columns are
+the clock-tree stage's (placement estimate, hold the worse corner), except
+groute_5, whose figures are from placement; they are described in
+``groute_4.rst``.
 
 2. Records
 ==========

@@ -68,7 +68,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set free_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $halo_area - $keepout_size * $keepout_size}]
+# The routing channel beside the buffer block counts as halo: every hard
+# placement blockage other than the keep-out
+set channel_area 0.0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[um [$box xMin]] >= $core_x1 - $keepout_size - 0.01 && [um [$box yMin]] >= $core_y1 - $keepout_size - 0.01} {
+        continue
+    }
+    set x0 [expr {max([um [$box xMin]], $core_x0)}]
+    set x1 [expr {min([um [$box xMax]], $core_x1)}]
+    set y0 [expr {max([um [$box yMin]], $core_y0)}]
+    set y1 [expr {min([um [$box yMax]], $core_y1)}]
+    set channel_area [expr {$channel_area + max(0, $x1 - $x0) * max(0, $y1 - $y0)}]
+}
+set free_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $halo_area - $channel_area - $keepout_size * $keepout_size}]
 set utilization [expr {$cell_area / $free_area}]
 
 # The floorplan holds the starting utilization; repair may add up to ten points by placement
@@ -159,7 +173,10 @@ proc gap {name direction} {
     return $nearest
 }
 
-# Pin channels and back channels. A back edge within one row of the core edge counts as flush.
+# Pin channels and back channels. A back edge that faces the core edge may
+# stand flush only where a spare cluster in the first rows of the pin channel
+# reaches across the macro, and needs a strip of rows behind its halo otherwise.
+set edge_strip [expr {$macro_halo + $edge_strip_rows * $row_height}]
 foreach inst $macros {
     set name [$inst getName]
     if {[$inst getOrient] eq "MX"} {
@@ -171,8 +188,24 @@ foreach inst $macros {
     set back_gap [gap $name $back_side]
     result pin_channel [expr {$pin_gap >= $pin_channel_min}] \
         [format "%s faces %s over %.1f um, at least %.0f" $name $pin_side $pin_gap $pin_channel_min]
-    result back_channel [expr {$back_gap < $row_height || $back_gap >= $back_channel_min}] \
-        [format "%s backs %s onto %.1f um, flush or at least %.0f" $name $back_side $back_gap $back_channel_min]
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    if {$back_side eq "north"} {
+        set edge_gap [expr {$core_y1 - $y1}]
+    } else {
+        set edge_gap [expr {$y0 - $core_y0}]
+    }
+    set reach_across [expr {$y1 - $y0 + $macro_halo <= $spare_reach - 2 * $row_height}]
+    if {abs($back_gap - $edge_gap) >= 0.01} {
+        set back_ok [expr {$back_gap >= $back_channel_min - 0.01}]
+        set rule [format "at least %.0f" $back_channel_min]
+    } elseif {$reach_across} {
+        set back_ok [expr {$back_gap < $row_height || $back_gap >= $edge_strip - 0.01}]
+        set rule [format "flush or at least %.2f" $edge_strip]
+    } else {
+        set back_ok [expr {$back_gap >= $edge_strip - 0.01}]
+        set rule [format "at least %.2f, since the macro is too tall to reach across" $edge_strip]
+    }
+    result back_channel $back_ok [format "%s backs %s onto %.1f um, %s" $name $back_side $back_gap $rule]
 }
 
 # Macros overlap nothing, halos included, side by side or stacked

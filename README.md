@@ -10,14 +10,16 @@ is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
 **The block is not signed off.** It has been taken through placement,
-scan stitching, spare-cell placement and the clock tree. The first global
-route overflows over the buffer and power macros (27,666 overflows,
-`runs/groute_1.rst`), so detailed routing, fill, the GDS and the full
-sign-off run have not been made. The floorplan and the BIST read-data
-wiring must change first. Every open item stands in `signoff/pending` or
-in the table below.
+scan stitching, spare-cell placement and the clock tree, and ten global
+routes of a changed architecture have been run. Every one overflows over
+the buffer macros (20,982 overflows at best, `runs/groute_4.rst`), so
+detailed routing, fill, the GDS and the full sign-off run have not been
+made. The upright passages that the outline leaves across the four buffer
+rows cannot carry the nets that cross them, and the next change must
+either turn the buffer macros or split the BIST compare by region. Every
+open item stands in `signoff/pending` or in the table below.
 
-![Placed layout](runs/place_1.png)
+![Placed layout](runs/place_8.png)
 
 ## Targets and results
 
@@ -28,20 +30,33 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.345 ns placed on the current RTL; on the earlier RTL −0.196 ns placed and −0.065 ns after the clock tree | `runs/place_2.rst`, `runs/place_1.rst`, `runs/cts_1.rst` |
-| Hold, both corners | ≥ 0 | +0.175 ns slow, +0.071 ns fast after the clock tree | `runs/cts_1.rst` |
-| Routing | no overflow, no DRC | 27,666 global-route overflows; detailed route not run | `runs/groute_1.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 44,169 logic cells, 55,398 with ties | `runs/synth_cells.rst` |
-| Outline | 1.6:1 at 53% starting utilization | 2,508.96 x 1,568.70 um die, 52.9% | `doc/floorplan.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.078 ns placed, −0.190 ns after the clock tree (groute_8); +0.014 to +0.074 ns after the clock tree in groute_11 to groute_13 | `runs/groute_4.rst` |
+| Hold, both corners | ≥ 0 | +0.155 ns slow, +0.071 ns fast after the clock tree (groute_8) | `runs/groute_4.rst` |
+| Routing | no overflow, no DRC | 20,982 global-route overflows at best; detailed route not run | `runs/groute_4.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,826 cells with ties on the current RTL (44,169 logic cells on the earlier RTL) | `build/flow/reports/synth_stat.txt`, `runs/synth_cells.rst` |
+| Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 576 and 577 flops, 11 lockup latches, each ending on a reset flop, flushed in simulation | `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
-| Spare cells | every point within 150 um of a cluster | fails: worst point 220.6 um | `runs/spares_1.rst` |
-| Coverage | 90% of lines and branches | 99.2% lines, 95.9% branches | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90% | `signoff run --only mutants` |
-| Gate-level bench | every run on both netlists | passes on the synthesized and the stitched placed netlist | `runs/gatesim_1.rst` |
-| Memory BIST | passes on the final netlist | passes on the stitched placed netlist, all 15 macros | `runs/gatesim_1.rst` |
+| Scan | 16 chains balanced within 5% | 16 chains of 594 and 595 flops, 15 lockup latches, each ending on a reset flop; flushed in simulation on the earlier stitched netlist | `flow/stitch.tcl`, `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
+| Spare cells | every point within 150 um of a cluster | worst point 147.6 um on the spare-cell database, 162 clusters | `scripts/check_spares.tcl` |
+| Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%; survivors 35, 91 and 102 listed below | `signoff run --only mutants` |
+| Gate-level bench | every run on both netlists | passed on the synthesized and the stitched placed netlist of the earlier RTL; not rerun on the current RTL | `runs/gatesim_1.rst` |
+| Memory BIST | passes on the final netlist | passed on the stitched placed netlist of the earlier RTL, all 15 macros; no final netlist exists | `runs/gatesim_1.rst` |
 | Static IR drop | 1.6% at the workload's power | not measured | |
 | DRC, LVS, antennas, density | clean on the filled GDS | not run; a trial fill of the placed layout misses Activ, GatPoly and Metal1 density before decap | `runs/fill_1.rst` |
+
+## Known misses
+
+- Three mutants survive the bench: a reset synchronizer's first stage stuck
+  at 1 (survivor 35), the BIST's next-macro condition stuck at 1
+  (survivor 91), and the reset synchronizer's test-mode bypass inverted
+  (survivor 102). No bench run yet tells these apart.
+- No bench run forces a regional BIST read-data register, so the rule that
+  a fault there is never charged to another region's macro rests on the
+  RTL as read (review R24).
+- The hand-off views (`make views`), `make signoff` and the IR, power, DRC,
+  LVS, antenna and density checks have never run, because no routed
+  database exists.
 
 ## Layout of the repository
 
@@ -77,6 +92,8 @@ the flow through placement and scan stitching with the floorplan and scan
 checks, `signoff run --early` on the placed database, the four-state reset
 simulation and the scan shift simulation. From a clean checkout it took
 about 27 minutes on this machine, 21 of them in the mutant check. `make place` builds the
-placed database, and `make fourstate` and `make scan-sim` run the
+placed database, `make groute` runs the flow to the first global route,
+`make signoff` rebuilds to the filled GDS, writes the hand-off views and
+runs the full sign-off and the project's own checks on the final database, and `make fourstate` and `make scan-sim` run the
 four-state reset simulation and the scan shift simulation. Every result
 is rebuilt from the committed files into `build/`.
