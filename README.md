@@ -40,8 +40,8 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Spare cells | every point within 150 um of a cluster | worst point 147.6 um on the spare-cell database, 162 clusters | `scripts/check_spares.tcl` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%; survivors 35, 91 and 102 listed below | `signoff run --only mutants` |
-| Gate-level bench | every run on both netlists | passed on the synthesized and the stitched placed netlist of the earlier RTL; not rerun on the current RTL | `runs/gatesim_1.rst` |
-| Memory BIST | passes on the final netlist | passed on the stitched placed netlist of the earlier RTL, all 15 macros; no final netlist exists | `runs/gatesim_1.rst` |
+| Gate-level bench | every run on both netlists | all 11 runs pass on the synthesized netlist of the current RTL from four start states; no final netlist exists | `signoff run --only gatesim` |
+| Memory BIST | passes on the final netlist | `mbist` and `mbist_diag` pass on the synthesized netlist of the current RTL, all 15 macros; no final netlist exists | `signoff run --only gatesim`, `runs/gatesim_1.rst` |
 | Static IR drop | 1.6% at the workload's power | not measured | |
 | DRC, LVS, antennas, density | clean on the filled GDS | not run; a trial fill of the placed layout misses Activ, GatPoly and Metal1 density before decap | `runs/fill_1.rst` |
 
