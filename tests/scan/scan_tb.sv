@@ -114,7 +114,9 @@ module scan_tb;
 
         // Fill every chain, send the marker, and wait for it at the longest
         // chain's end with some room for a chain longer than traced
-        marker_start = longest + 16;
+        // The marker starts one cycle after a multiple of four, so that the
+        // pattern is 0 on both sides of it and no run of ones joins it
+        marker_start = ((longest + 16 + 3) / 4) * 4 + 1;
         cycles       = marker_start + MARKER_LENGTH + longest + 64;
         if (cycles > MAX_CYCLES) begin
             $display("SCAN FAIL: chains of %0d cycles exceed the bench's %0d", longest, MAX_CYCLES);
