@@ -4,7 +4,7 @@
 .. ======================================================================
 
 ==================================
-Global route, runs 4 to 13
+Global route, runs 4 to 14
 ==================================
 
 1. Runs
@@ -16,7 +16,7 @@ flow's capacity adjustments of 0.65, 0.50, 0.15 and 0.15 on Metal2 to
 Metal5, 50 congestion iterations). Every one of them overflowed, so the
 stage stopped before repair, as it is written to. The runs differ in the
 RTL, the floorplan and the placement as listed in the next table. Runs 8
-to 10 and 13 ran at four threads beside one another, the others at eight.
+to 10, 13 and 14 ran at four threads beside one another, the others at eight.
 
 ==========  ==============================================================
 Run         Change against the run before
@@ -44,6 +44,10 @@ groute_11   groute_9 with an 80 um routing channel without cells beside the
 groute_12   groute_11 with the regional registers and each half's read and
             write word held at the east end of their channel
 groute_13   groute_11 with the power macros 40 um from the east edge
+groute_14   The committed flow with a trial RTL change that is not
+            committed: each buffer half's write word and the BIST write
+            data share one bus, multiplexed beside the half's write
+            register, instead of a BIST bus to every wrapper
 ==========  ==============================================================
 
 2. Results
@@ -65,6 +69,7 @@ groute_10   +0.024      0.073       0.078       45,703      871,975
 groute_11   +0.041      [2]         [2]         23,285      760,479
 groute_12   +0.014      0.120       0.065       23,170      756,336
 groute_13   +0.074      0.081       0.051       22,953      734,026
+groute_14   +0.038      0.097       0.073       22,308      709,769
 ==========  ==========  ==========  ==========  ==========  ============
 
 [1] At placement. The run was stopped after its global route.
@@ -118,6 +123,9 @@ are the 20 um halo gap between the columns and the east channel, which the
 placer fills with cells. They sum to about 233 um whatever the split,
 because the outline fixes the core width.
 
+The shared write bus of groute_14 lowered the demand a little but not the
+overflow, so the trial change was not committed.
+
 The routing channel (groute_11 to groute_13) stayed free of overflow while
 the buffer macros west of it overflowed as before
 (``groute_11_congestion.png``). The router does not take a net between
@@ -135,7 +143,7 @@ not routable as it stands, so repair at global route, antenna repair,
 decap, detailed routing, fill, the GDS and the full sign-off run were not
 started in any of these runs.
 
-The result of these ten routes is that the demand across the buffer
+The result of these eleven routes is that the demand across the buffer
 rows, about 540 to 900 nets across each row on the placed database, cannot
 pass the upright passages that the outline leaves, however the passages are
 split or the cells are guided. The next step must cut the crossings at their
@@ -148,9 +156,6 @@ source or give the buffer block upright capacity:
 - or the BIST compare and line-map logic split per region, so that each
   region returns a pass flag and its slice of the line map instead of its
   read word, with the TAP register assembled from the slices
-- and the write data of each half carried on one bus with the BIST data
-  multiplexed at the writer, instead of a BIST bus and a write bus to every
-  wrapper
 
-Either of the first two changes the architecture and needs the same review
+Either change alters the architecture and needs the same review
 as R22 before it is made.

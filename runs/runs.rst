@@ -42,6 +42,7 @@ groute_10                  groute, overflow  +0.024    0.000     0.073     45,70
 groute_11                  groute, overflow  +0.041    0.000               23,285                 not recorded
 groute_12                  groute, overflow  +0.014    0.000     0.065     23,170                 not recorded
 groute_13                  groute, overflow  +0.074    0.000     0.051     22,953                 not recorded
+groute_14 (trial RTL)      groute, overflow  +0.038    0.000     0.073     22,308                 not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -49,7 +50,7 @@ started and no DRC count exists. groute_2 is an experiment with lower
 capacity adjustments, and groute_3 one without the long BIST read-data
 connections (its overflow is the sum over the router's report, not its
 table). fill_1 streamed and filled the placed layout to try
-the GDS and fill scripts. For groute_4 to groute_13 the timing columns are
+the GDS and fill scripts. For groute_4 to groute_14 the timing columns are
 the clock-tree stage's (placement estimate, hold the worse corner), except
 groute_5, whose figures are from placement; they are described in
 ``groute_4.rst``.
