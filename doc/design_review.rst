@@ -238,7 +238,7 @@ named in Section 2.
        blocked while the logic is placed (R27). The upright passages
        across each buffer row still sum to about 233 um, which the
        outline fixes.
-     - Global routes groute_4 to groute_12 (``runs/groute_4.rst``)
+     - Global routes groute_4 to groute_14 (``runs/groute_4.rst``)
      - Open
    * - R23
      - The compare stage selected the macro under test from 1,120 bits of
