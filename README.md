@@ -91,7 +91,7 @@ It runs `signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants
 the flow through placement and scan stitching with the floorplan and scan
 checks, `signoff run --early` on the placed database, the four-state reset
 simulation and the scan shift simulation. From a clean checkout it took
-about 27 minutes on this machine, 21 of them in the mutant check. `make place` builds the
+about 27 minutes on this machine on 23 December 2026, 21 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow to the first global route,
 `make signoff` rebuilds to the filled GDS, writes the hand-off views and
 runs the full sign-off and the project's own checks on the final database, and `make fourstate` and `make scan-sim` run the
