@@ -6,6 +6,12 @@
 include = "signoff/tbaq.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is multiplied by this. The mutants group's proofs of
+# equivalence on the flattened design took 12.5 minutes here, and a CI runner
+# stopped them at the 15 minutes that a patience of 3 gives, which left the
+# proved and set-aside mutants counted as survivors
+patience = 6
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
