@@ -65,7 +65,8 @@ dict for {cluster members} $clusters {
     set gates 0
     foreach inst $members {
         set master_name [[$inst getMaster] getName]
-        regexp {^sg13g2_([a-z0-9]+)_} $master_name -> type
+        # sg13g2_nand2_1 gives nand2, and sg13g2_tiehi, which has no drive suffix, tiehi
+        set type [regsub {_[0-9]+$} [regsub {^sg13g2_} $master_name {}] {}]
         lappend types $type
         if {![$inst isPlaced]} {
             lappend content_faults "[$inst getName] unplaced"
