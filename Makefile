@@ -217,5 +217,6 @@ ci:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory fourstate
+	@$(MAKE) --no-print-directory grt-probe
 	@$(MAKE) --no-print-directory check-scan
 	@$(MAKE) --no-print-directory scan-sim

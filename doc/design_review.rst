@@ -235,10 +235,11 @@ named in Section 2.
        each buffer half (R24), one east upright channel and an upright
        path beside the power macros (R25), edge strips behind the FFT row
        and the north buffer row (R26), and back channels and edge strips
-       blocked while the logic is placed (R27). The upright passages
-       across each buffer row still sum to about 233 um, which the
-       outline fixes.
-     - Global routes groute_4 to groute_14 (``runs/groute_4.rst``)
+       blocked while the logic is placed (R27), then the power macros
+       level with the buffer channels and a centre channel (R28). The
+       overflow fell from 27,666 to 546 (groute_23).
+     - Global routes groute_4 to groute_23 (``runs/groute_4.rst``,
+       ``runs/groute_15.rst``)
      - Open
    * - R23
      - The compare stage selected the macro under test from 1,120 bits of
@@ -298,6 +299,21 @@ named in Section 2.
      - Floorplan check, spare-cell check, placement picture
        ``runs/place_6.png``
      - Passes
+   * - R28
+     - With the power macros level with buffer rows 1 and 3, the east strip
+       was closed beside those rows, nets of the west column reached the
+       east passages only through the 20 um gap, and the global router saw
+       no Metal5 over any macro, so nothing ran east to west over them as
+       the plan intends (architecture, Section 8).
+     - High
+     - Power macros level with channels A and B, an 80 um channel between
+       the buffer columns, channels A and B of at least 185 and 150 um,
+       TopMetal1 in the global router's range at no capacity, and the back
+       channels blocked while the clock tree is built.
+     - ``make grt-probe`` (fails with Metal5 on top, passes with the
+       flow's range), floorplan check, global routes groute_15 to
+       groute_23 (``runs/groute_15.rst``)
+     - Open: 546 overflows remain
 
 2. Status
 =========

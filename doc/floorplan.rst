@@ -15,12 +15,14 @@ macros and about 46,000 standard cells after scan replacement. The three
 FFT delay macros form a row along the south edge with their pins facing
 north into the FFT channel. The eight buffer macros stand on the west edge
 in two columns of four rows, the first pair of rows facing channel A and
-the second pair facing channel B. East of the buffer block an upright
-channel joins the FFT channel, channels A and B and the east strip. The
-power, map and control logic share the east strip, whose north-east corner
-is a keep-out for the chip's process and temperature monitor. The power
-macros stand 60 um from the core's east edge, so that the strip has an
-upright path of its own. Samples enter on the west
+the second pair facing channel B, with an upright channel between the
+columns. East of the buffer block a second upright channel joins the FFT
+channel, channels A and B and the east strip. The power, map and control
+logic share the east strip, whose north-east corner is a keep-out for the
+chip's process and temperature monitor. The power macros stand level with
+channels A and B, so that the strip is open at the height of every buffer
+row, and 60 um from the core's east edge, so that the strip has an upright
+path of its own. Samples enter on the west
 edge, codes leave on the east edge, and every other port is on the south
 edge east of the FFT row.
 
@@ -86,16 +88,16 @@ Instance                   Name                     x (um)    y (um)    Orient  
 u_fft.fft_d128.u_macro     FFT_D128                 4.80      26.46     MX      FFT channel
 u_fft.fft_d64.u_macro      FFT_D64                  727.68    26.46     MX      FFT channel
 u_fft.fft_d32.u_macro      FFT_D32                  1,450.56  26.46     MX      FFT channel
-u_buffer.buf_0.u_macro     BUF_0                    4.80      495.18    MX      Channel A
-u_buffer.buf_1.u_macro     BUF_1                    809.28    495.18    MX      Channel A
-u_buffer.buf_2.u_macro     BUF_2                    4.80      816.48    R0      Channel A
-u_buffer.buf_3.u_macro     BUF_3                    809.28    816.48    R0      Channel A
-u_buffer.buf_4.u_macro     BUF_4                    4.80      1,050.84  MX      Channel B
-u_buffer.buf_5.u_macro     BUF_5                    809.28    1,050.84  MX      Channel B
+u_buffer.buf_0.u_macro     BUF_0                    4.80      404.46    MX      Channel A
+u_buffer.buf_1.u_macro     BUF_1                    869.28    404.46    MX      Channel A
+u_buffer.buf_2.u_macro     BUF_2                    4.80      782.46    R0      Channel A
+u_buffer.buf_3.u_macro     BUF_3                    869.28    782.46    R0      Channel A
+u_buffer.buf_4.u_macro     BUF_4                    4.80      1,016.82  MX      Channel B
+u_buffer.buf_5.u_macro     BUF_5                    869.28    1,016.82  MX      Channel B
 u_buffer.buf_6.u_macro     BUF_6                    4.80      1,357.02  R0      Channel B
-u_buffer.buf_7.u_macro     BUF_7                    809.28    1,357.02  R0      Channel B
-u_power.power_0.u_macro    POWER_0                  1,751.04  495.18    MX      Allocator channel
-u_power.power_1.u_macro    POWER_1                  1,751.04  1,137.78  R0      Allocator channel
+u_buffer.buf_7.u_macro     BUF_7                    869.28    1,357.02  R0      Channel B
+u_power.power_0.u_macro    POWER_0                  1,751.04  619.92    MX      Allocator channel
+u_power.power_1.u_macro    POWER_1                  1,751.04  1,213.38  R0      Allocator channel
 u_alloc.map_0.u_macro      MAP_0                    1,751.04  1,447.74  R0      Quantizer channel
 u_alloc.map_1.u_macro      MAP_1                    2,007.84  1,447.74  R0      Quantizer channel
 =========================  =======================  ========  ========  ======  ======================
@@ -105,8 +107,10 @@ core's south and north edges, so that spare cells can stand behind them.
 The maps stand flush with the north edge, because with their halo they are
 128.8 um tall and a cluster in the quantizer channel reaches across them.
 The power macros face each other across the allocator channel, 60.4 um
-from the core's east edge. The nearest buffer macro (BUF_7) is 721 um from
-the keep-out.
+from the core's east edge. POWER_0 stands in the height of channel A and
+POWER_1 in that of channel B, each centred, so that beside every buffer row
+the east strip is open. The nearest buffer macro (BUF_7) is 661 um from the
+keep-out.
 
 4. Channels
 ===========
@@ -116,43 +120,50 @@ must be at least 80 um wide, because it holds the capture flops, BIST
 multiplexers, tie cells, hold buffers and spare cells of the macros that
 face it. A back channel must be at least 40 um, so that 20 um of sites lie
 between the halos for spare cells. The need of a channel is the cell area of
-the units it serves divided by 0.53 and by the channel's length. The height
-left on the west side (185.8 um) is given half to the FFT channel and a
-quarter to each buffer channel. In the east strip the allocator channel gets
-its need and the quantizer channel the rest. The widths are listed in the
+the units it serves divided by 0.53 and by the channel's length. Channel A
+is at least 185 um and channel B at least 150 um, for their horizontal
+buses (``runs/groute_15.rst``), and both hold a power macro with a row on
+either side. The FFT channel takes the height that is left, less three rows
+that channel B keeps from rounding. In the east strip the power macros
+follow the buffer channels, the allocator channel lies between them and the
+quantizer channel between POWER_1 and the maps. The widths are listed in the
 next table.
 
 =====================  ==========  =========  ===========  ========================================
 Channel                Width (um)  Min (um)   Need (um)    Logic
 =====================  ==========  =========  ===========  ========================================
-FFT channel            331.8       80         237.9        FFT, ingest, test access and BIST
-Channel A              130.0       80         63.1         Buffer half 0, quantizer reads
+FFT channel            241.0       80         237.9        FFT, ingest, test access and BIST
+Channel A              186.7       185        63.1         Buffer half 0, quantizer reads
 Back channel           43.0        40                      Spare cells
-Channel B              114.8       80         63.1         Buffer half 1, quantizer reads
-Allocator channel      505.6       80         502.0        Allocator, power accumulation
-Quantizer channel      173.0       80         374.2        Quantizer, packer
-East upright channel   157.3       80                      Buffer, quantizer and BIST links
+Channel B              148.9       150        63.1         Buffer half 1, quantizer reads
+Allocator channel      456.5       80         522.3        Allocator, power accumulation
+Quantizer channel      97.4        80         389.4        Quantizer, packer
+Centre channel         80.0        80                      Upright links of the west column
+East upright channel   97.3        80                      Buffer, quantizer and BIST links
 East path              60.4                                East strip's own upright links
 =====================  ==========  =========  ===========  ========================================
 
-The quantizer channel is 201 um short of the need of the quantizer and
-packer at 53%. The placer spreads their remaining cells into the east
-upright channel and the east ends of channels A and B.
+Channel B's minimum of 150 um is met to within the row grid (148.9 um). The
+quantizer channel is 292 um short of the need of the quantizer and packer
+at 53%, and the allocator channel 66 um short of its own. The placer
+spreads their remaining cells into the east channel and the east ends of
+channels A and B.
 
 4.1 Upright passages
 --------------------
 
-Nothing can be routed upright over a macro. Metal2 and Metal3 are blocked
-over the whole macro, and the global router counts Metal4 as blocked over
-the whole macro too, because it takes the bounding box of the macro's
-Metal4 obstructions. Every net between two buffer channels, or between the
-FFT channel and channel A, must therefore pass the 20 um halo gap between
-the buffer columns or the east upright channel. The two sum to 177 um at
-every buffer row, and the east channel also holds cells. The outline fixes
-this sum, because the core width less two buffer columns, the halo gap and
-a two-port macro is all that is left for upright passages. The global
-routes of this arrangement overflow over the buffer rows
-(``runs/groute_4.rst``), which is the open item of this floorplan.
+Nothing can be routed upright over a macro: Metal2 and Metal3 are blocked
+over the whole macro, and the global router counts Metal4 as blocked too,
+since the SRAMs' upright supply pins touch every gcell. Nets between buffer
+channels therefore cross the buffer rows through the centre channel, the
+east channel and, beside rows 1 to 4, the east strip, which the power
+macros leave open there. Nets whose pins lie in the west column use the
+centre channel. Metal5 runs east to west over the macros. The global router
+sees it there only with TopMetal1 in its range at no capacity
+(``flow/settings.tcl``, ``scripts/grt_macro_probe.tcl``). The global routes
+of this arrangement still overflow at the edges of the macros beside
+channel A (``runs/groute_15.rst``), which is the open item of this
+floorplan.
 
 Back channels and edge strips hold only spare cells. They are blocked while
 the logic is placed, and opened again for the spare-cell stage.
@@ -167,10 +178,10 @@ table.
 ===============================================  ======  ==============================================
 Ports                                            Edge    Region
 ===============================================  ======  ==============================================
-smp_valid, smp_ready, smp_i, smp_q,              West    173.4 to 485.2 um, the FFT channel's west end
+smp_valid, smp_ready, smp_i, smp_q,              West    173.4 to 394.5 um, the FFT channel's west end
 smp_line_start
-code_valid, code_ready, code_data, code_last     East    1,284.8 to 1,398.7 um, beside the quantizer
-                                                         channel and below the keep-out
+code_valid, code_ready, code_data, code_last     East    1,213.4 to 1,398.7 um, beside POWER_1 and the
+                                                         quantizer channel, below the keep-out
 AHB-Lite, TAP, scan, clocks and resets           South   2,163.3 to 2,504.2 um, east of the FFT row
 ===============================================  ======  ==============================================
 
@@ -233,7 +244,10 @@ the chains are stitched after placement.
 
 A back edge that faces the core edge must have a strip of a halo and two
 rows behind it, unless the macro with its halo is shorter than the
-spare-cell reach less two rows. On 22 December 2026 both databases passed
+spare-cell reach less two rows. On 23 December 2026 the grid, placed and
+stitched databases of the committed floorplan (groute_23) passed, and the
+spare-cell check found the worst point 148.9 um from a cluster (166
+clusters). On 22 December 2026 both databases passed
 the check as it then stood. A copy of the grid database with
 BUF_3 turned to R180, FFT_D64 moved 15 um west and one cell moved into the
 keep-out failed with nine findings (orientation, two macro positions, a pin

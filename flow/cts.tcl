@@ -12,6 +12,11 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Tree and repair buffers stay out of the back channels and edge strips,
+# where the tree builder would otherwise put the tree's upper levels
+# (runs/groute_15.rst)
+set back_blockages [block_back_channels]
+
 # Shift paths are timed with the scan enable free, so that hold repair sees them
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
@@ -176,8 +181,11 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 
+# The placement check reads blocked rows as no rows, so it runs once the
+# strips are open again
+open_back_channels $back_blockages
+check_placement -verbose
 global_connect
 save_stage cts
 write_def $build_dir/cts.def

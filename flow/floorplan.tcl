@@ -133,33 +133,38 @@ proc channel_need {area length} {
     return [expr {$area / ($target_utilization * $length)}]
 }
 set fft_need    [channel_need [expr {$unit_area(u_fft) + $unit_area(u_ingest)}] $core_width]
-set strip_length [expr {$core_width - 2 * $buffer_width - $halo_gap - $upright_channel_min - $two_port_width}]
+set strip_length [expr {$core_width - 2 * $buffer_width - $centre_channel - $upright_channel_min - $two_port_width}]
 set alloc_need  [channel_need [expr {$unit_area(u_alloc) + $unit_area(u_power)}] [expr {$two_port_width + $strip_length / 2}]]
 set quant_need  [channel_need [expr {$unit_area(u_quant) + $unit_area(u_pack)}] [expr {$two_port_width + $strip_length / 2}]]
 set buffer_need [channel_need [expr {$unit_area(u_buffer) / 2}] [expr {2 * $buffer_width}]]
 
+# Channels A and B are tall enough for their horizontal buses and to hold a
+# power macro and a row above and below it, so that the power macros in the
+# east strip stand level with them and never level with a buffer row (see
+# the east strip below)
+set power_band    [expr {$two_port_height + 2 * $row_height}]
 set fft_channel   [expr {max($pin_channel_min, $fft_need)}]
-set channel_a     [expr {max($pin_channel_min, $buffer_need)}]
-set channel_b     $channel_a
+set channel_a     [expr {max($pin_channel_min, $buffer_need, $power_band, $channel_a_min)}]
+set channel_b     [expr {max($pin_channel_min, $buffer_need, $power_band, $channel_b_min)}]
 set back_channel  $back_channel_min
 
-# Height left over in the west and centre goes half to the FFT channel and a quarter to each buffer channel
+# Height left over in the west and centre goes to the FFT channel, less three
+# rows for the rounding of the rows below channel B, which channel B keeps
 set west_height [expr {2 * $edge_strip + $two_port_height + $fft_channel + 4 * $buffer_height + $channel_a + $back_channel + $channel_b}]
 set spare_height [expr {$core_height - $west_height}]
 if {$spare_height < 0} {
     error [format "Macro arrangement needs %.1f um of height, the core has %.1f um" $west_height $core_height]
 }
-set fft_channel [expr {$fft_channel + $spare_height / 2}]
-set channel_a   [expr {$channel_a + $spare_height / 4}]
-set channel_b   [expr {$channel_b + $spare_height / 4}]
+set fft_channel [expr {$fft_channel + max(0, $spare_height - 3 * $row_height)}]
 
-# The buffer block stands on the core's west edge, and the width left beside
-# it forms an upright channel between the block and the east strip and a
-# path between the power macros and the east edge. Nearly all traffic across
-# the buffer rows runs between the east end of the FFT channel, channels A
-# and B and the east strip, so a west channel would carry little of it, and
-# the path keeps the strip's own upright traffic out of the channel.
-set spare_width     [expr {$core_width - 2 * $buffer_width - $halo_gap - $two_port_width}]
+# The buffer block stands on the core's west edge with an upright channel
+# between its two columns, which carries the traffic across the buffer rows
+# whose pins lie in the west half of the block. The width left beside the
+# block forms an upright channel between it and the east strip and a path
+# between the power macros and the east edge, which keeps the strip's own
+# upright traffic out of the channel. A channel on the west edge would serve
+# only the west column, and the centre channel serves both.
+set spare_width     [expr {$core_width - 2 * $buffer_width - $centre_channel - $two_port_width}]
 set west_channel    0.0
 set east_path       $east_path_min
 set east_channel    [expr {$spare_width - $east_path}]
@@ -187,21 +192,28 @@ if {$buffer_row_4 - $buffer_row_3 - $buffer_height < $pin_channel_min} {
 }
 
 set west_column   0.0
-set centre_column [up [expr {$west_column + $buffer_width + $halo_gap}] $site_width]
+set centre_column [up [expr {$west_column + $buffer_width + $centre_channel}] $site_width]
 set east_strip    [down [expr {$core_width - $east_path - $two_port_width}] $site_width]
 set fft_column_2  [up [expr {$two_port_width + $halo_gap}] $site_width]
 set fft_column_3  [up [expr {$fft_column_2 + $two_port_width + $halo_gap}] $site_width]
 
 # The east strip stacks POWER_0, the allocator channel, POWER_1 and the
 # quantizer channel, with MAP_0 and MAP_1 on the north edge west of the keep-out.
-# The allocator channel gets its need and the quantizer channel the rest; what
-# either lacks is taken up by the east ends of channels A and B.
-set power_0_y      $buffer_row_1
+# POWER_0 stands level with channel A and POWER_1 level with channel B, each
+# centred in the channel's height. At the height of every buffer row the east
+# strip is then open, so that traffic across the buffer rows climbs through the
+# strip as well as through the east channel; where a power macro blocks the
+# strip, the buffer channel beside it is open. The allocator channel spans
+# the second and third buffer rows and the back channel, and the quantizer
+# channel lies between POWER_1 and the maps; what either lacks is taken up by
+# the east channel and the east ends of channels A and B.
+set power_0_y      [up [expr {$buffer_row_1 + $buffer_height + ($channel_a - $two_port_height) / 2}] $row_height]
+set power_1_y      [down [expr {$buffer_row_4 - ($channel_b - $two_port_height) / 2 - $two_port_height}] $row_height]
 set map_y          [down [expr {$core_height - $map_height}] $row_height]
-set strip_channels [expr {$map_y - $power_0_y - 2 * $two_port_height}]
-set alloc_channel  [expr {max($pin_channel_min, min($alloc_need, $strip_channels - $pin_channel_min - $row_height))}]
-set power_1_y      [up [expr {$power_0_y + $two_port_height + $alloc_channel}] $row_height]
 set quant_channel  [expr {$map_y - $power_1_y - $two_port_height}]
+if {$power_0_y + $two_port_height > $buffer_row_2 + 1e-6 || $power_1_y < $buffer_row_3 + $buffer_height - 1e-6} {
+    error "A power macro stands level with a buffer row"
+}
 if {$quant_channel < $pin_channel_min} {
     error [format "East strip needs %.1f um of height, the core has %.1f um" \
         [expr {$core_height - $quant_channel + $pin_channel_min}] $core_height]
@@ -319,8 +331,9 @@ set sample_y0 [expr {$core_y0 + $fft_row_y + $two_port_height + $macro_halo}]
 set sample_y1 [expr {$core_y0 + $buffer_row_1 - $macro_halo}]
 set_io_pin_constraint -pin_names $sample_ports -region left:$sample_y0-$sample_y1
 
-# Codes leave on the east edge beside the quantizer and packer, below the keep-out
-set code_y0 [expr {$core_y0 + $power_1_y + $two_port_height + $macro_halo}]
+# Codes leave on the east edge beside POWER_1 and the quantizer channel, below
+# the keep-out; the east path leads the lower ones up to the quantizer channel
+set code_y0 [expr {$core_y0 + $power_1_y}]
 set code_y1 [expr {$keepout_y0 - $macro_halo}]
 set_io_pin_constraint -pin_names $code_ports -region right:$code_y0-$code_y1
 
@@ -355,6 +368,7 @@ foreach {label value} [list \
     alloc_channel_um      $alloc_channel \
     quant_channel_um      $quant_channel \
     west_channel_um       $west_channel \
+    centre_channel_um     [expr {$centre_column - $west_column - $buffer_width}] \
     east_channel_um       $east_channel \
     east_path_um          [expr {$core_width - $east_strip - $two_port_width}] \
     edge_strip_um         $edge_strip \

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 
 # Layers and capacity adjustments come from the settings. The keep-out's
 # obstructions on Metal1 to Metal5 stay in the database and block the router.
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $report_dir/groute_congestion_first.rpt
 estimate_parasitics -global_routing
 
@@ -49,6 +49,7 @@ if {$overflowed > 0} {
 # Repair on the routed estimate
 # ----------------------------------------------------------------------
 
+set back_blockages [block_back_channels]
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design
@@ -66,6 +67,7 @@ if {$overflowed > 0} {
 # Antennas
 # ----------------------------------------------------------------------
 
+open_back_channels $back_blockages
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 

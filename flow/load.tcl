@@ -44,9 +44,67 @@ proc save_stage {stage} {
 
 proc routing_setup {} {
     global signal_layer_min signal_layer_max clock_layer_min clock_layer_max layer_adjustment project_root
+    global global_route_top_layer
     source $project_root/flow/rc.tcl
-    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+    set_routing_layers -signal $signal_layer_min-$global_route_top_layer -clock $clock_layer_min-$clock_layer_max
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment $global_route_top_layer 1.0
+}
+
+# Hard placement blockages over the back channels and edge strips: the rows
+# behind a macro, shallower than a pin channel, that reach the logic only
+# across a macro. Logic, tree buffers and repair buffers placed there would
+# send their nets across the macro rows, so the rows are kept for the spare
+# clusters. The caller destroys the blockages before it saves its database.
+proc block_back_channels {} {
+    global macro_halo pin_channel_min
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set halo  [expr {round($macro_halo * $dbu)}]
+    set core  [$block getCoreArea]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_boxes [$inst getBBox]
+        }
+    }
+    set blockages {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set y_high [expr {[$box yMin] - $halo}]
+            set y_low  [$core yMin]
+            foreach other $macro_boxes {
+                if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMax] <= [$box yMin]} {
+                    set y_low [expr {max($y_low, [$other yMax] + $halo)}]
+                }
+            }
+        } else {
+            set y_low  [expr {[$box yMax] + $halo}]
+            set y_high [$core yMax]
+            foreach other $macro_boxes {
+                if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMin] >= [$box yMax]} {
+                    set y_high [expr {min($y_high, [$other yMin] - $halo)}]
+                }
+            }
+        }
+        set depth [expr {double($y_high - $y_low) / $dbu}]
+        if {$depth > 0 && $depth < $pin_channel_min} {
+            lappend blockages [odb::dbBlockage_create $block \
+                [expr {max([$core xMin], [$box xMin] - $halo)}] $y_low [expr {min([$core xMax], [$box xMax] + $halo)}] $y_high]
+        }
+    }
+    puts "Back channels and edge strips blocked: [llength $blockages]"
+    return $blockages
+}
+
+proc open_back_channels {blockages} {
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
     }
 }

@@ -18,45 +18,7 @@ set_dont_use $dont_use_cells
 # the logic is placed and opened again for the spare-cell stage.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set halo  [expr {round($macro_halo * $dbu)}]
-set core  [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
-
-set back_blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-        set y_high [expr {[$box yMin] - $halo}]
-        set y_low  [$core yMin]
-        foreach other $macro_boxes {
-            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMax] <= [$box yMin]} {
-                set y_low [expr {max($y_low, [$other yMax] + $halo)}]
-            }
-        }
-    } else {
-        set y_low  [expr {[$box yMax] + $halo}]
-        set y_high [$core yMax]
-        foreach other $macro_boxes {
-            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax] && [$other yMin] >= [$box yMax]} {
-                set y_high [expr {min($y_high, [$other yMin] - $halo)}]
-            }
-        }
-    }
-    set depth [expr {double($y_high - $y_low) / $dbu}]
-    if {$depth > 0 && $depth < $pin_channel_min} {
-        lappend back_blockages [odb::dbBlockage_create $block \
-            [expr {max([$core xMin], [$box xMin] - $halo)}] $y_low [expr {min([$core xMax], [$box xMax] + $halo)}] $y_high]
-    }
-}
-puts "Back channels and edge strips blocked for placement: [llength $back_blockages]"
+set back_blockages [block_back_channels]
 
 # ----------------------------------------------------------------------
 # Global placement
@@ -128,9 +90,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-foreach blockage $back_blockages {
-    odb::dbBlockage_destroy $blockage
-}
+open_back_channels $back_blockages
 
 global_connect
 save_stage place

@@ -111,6 +111,15 @@ set pin_channel_min     80.0
 set back_channel_min    40.0
 set upright_channel_min 80.0
 
+# Channels A and B carry each buffer half's write, read and BIST buses along
+# the whole block. About 400 nets cross either channel's height at the centre
+# channel, where a 145 um channel gives about 465 horizontal tracks after
+# the adjustments below. Channel A also draws the BIST and TAP logic, which
+# reaches every macro, and held most of the overflow that remained at 165 um
+# each (runs/groute_15.rst)
+set channel_a_min       185.0
+set channel_b_min       150.0
+
 # Rows behind a macro on the core's north or south edge, for spare cells,
 # where the macro is too tall for a cluster in its pin channel to reach the edge
 set edge_strip_rows     2
@@ -118,6 +127,10 @@ set spare_reach         150.0
 
 # Upright path between the power macros and the core's east edge
 set east_path_min       60.0
+
+# Upright channel between the west and centre buffer columns, for the
+# traffic across the buffer rows whose pins all lie west of the east channel
+set centre_channel      80.0
 
 # North-east keep-out for the chip's process and temperature monitor
 set keepout_size        160.0
@@ -156,8 +169,21 @@ set signal_layer_max Metal5
 set clock_layer_min  Metal3
 set clock_layer_max  Metal5
 
-# Global-route capacity held back per layer
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global-route capacity held back per layer. Holding back more of Metal2 and
+# Metal3 leaves the detailed router room and shortens its run, but the
+# passages across the buffer rows and the buffer channels bind here: Metal2
+# at 0.65 and Metal3 at 0.5 left 5,975 and 3,195 overflows where 0.4 and 0.3
+# left 1,573 (runs/groute_15.rst)
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.15}
+
+# The global router closes the top layer of its range over a macro whenever
+# the layer below holds the macro's shapes, so with Metal5 on top it sees no
+# Metal5 over any SRAM, although the SRAM abstracts leave Metal5 open and the
+# plan runs signals east to west there (runs/groute_15.rst holds the probe).
+# It therefore takes TopMetal1 into its range with all of its capacity held
+# back: Metal5 over the macros opens and no signal is routed on TopMetal1.
+# Detailed routing and every check keep signals on Metal2 to Metal5.
+set global_route_top_layer TopMetal1
 
 # ======================================================================
 # Placement

@@ -224,5 +224,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 
+# The clusters stay where the channel geometry put them: later stages block
+# the back channels and edge strips while they place buffers, and their
+# legalization must not move a spare
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 save_stage spares
 write_def $build_dir/spares.def

@@ -1,12 +1,12 @@
 # ======================================================================
 # checks.mk
-# Four-state reset and scan shift simulations
+# Four-state reset and scan shift simulations, and the global-router probe
 # ======================================================================
 
 BUILD  ?= build/flow
 CHECKS := build/checks
 
-.PHONY: fourstate scan-sim
+.PHONY: fourstate scan-sim grt-probe
 
 # ======================================================================
 # Four-state reset simulation of the RTL
@@ -39,3 +39,19 @@ $(CHECKS)/scan_$(SCAN_STAGE).pass: $(SCAN_DB) $(SCAN_INPUTS)
 	@rm -f $@
 	SCAN_DIR=$(CHECKS)/scan_$(SCAN_STAGE) SCAN_REPORT=$(BUILD)/reports/scan_chains.txt scripts/scan_shift.sh $(SCAN_DB)
 	@touch $@
+
+# ======================================================================
+# Global-router model of Metal5 over a buffer SRAM
+# ======================================================================
+
+# The flow's layer range (TopMetal1 on top with no capacity) must leave
+# Metal5 over the macro open to every net and put no guide on TopMetal1.
+# The probe with Metal5 on top is run for the record; it is expected to
+# find Metal5 closed, which is why the flow takes TopMetal1 into its range.
+grt-probe:
+	@mkdir -p $(CHECKS)
+	PROBE_TOP=TopMetal1 openroad -no_init -exit scripts/grt_macro_probe.tcl > $(CHECKS)/grt_probe_topmetal1.log 2>&1 \
+		|| (tail -5 $(CHECKS)/grt_probe_topmetal1.log; exit 1)
+	@grep -h "^PROBE" $(CHECKS)/grt_probe_topmetal1.log
+	@PROBE_TOP=Metal5 openroad -no_init -exit scripts/grt_macro_probe.tcl > $(CHECKS)/grt_probe_metal5.log 2>&1; \
+		grep -h "^PROBE" $(CHECKS)/grt_probe_metal5.log || (tail -5 $(CHECKS)/grt_probe_metal5.log; exit 1)

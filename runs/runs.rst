@@ -43,6 +43,15 @@ groute_11                  groute, overflow  +0.041    0.000               23,28
 groute_12                  groute, overflow  +0.014    0.000     0.065     23,170                 not recorded
 groute_13                  groute, overflow  +0.074    0.000     0.051     22,953                 not recorded
 groute_14 (trial RTL)      groute, overflow  +0.038    0.000     0.073     22,308                 not recorded
+groute_15                  groute, overflow  +0.064    0.000     0.070     15,712                 not recorded
+groute_16                  groute, overflow  +0.084    0.000     0.070     10,271                 not recorded
+groute_17                  groute, overflow  -0.046    -0.046    0.079     20,667                 not recorded
+groute_18                  groute, overflow  +0.086    0.000     0.072     3,195                  not recorded
+groute_19                  groute, overflow  +0.086    0.000     0.072     5,975                  not recorded
+groute_20                  groute, overflow  +0.086    0.000     0.074     1,573                  not recorded
+groute_21                  groute, overflow  +0.083    0.000     0.072     1,581                  not recorded
+groute_22                  groute, overflow  +0.083    0.000     0.072     942                    not recorded
+groute_23 (committed)      groute, overflow  -0.192    -0.192    0.071     546                    not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -53,7 +62,8 @@ table). fill_1 streamed and filled the placed layout to try
 the GDS and fill scripts. For groute_4 to groute_14 the timing columns are
 the clock-tree stage's (placement estimate, hold the worse corner), except
 groute_5, whose figures are from placement; they are described in
-``groute_4.rst``.
+``groute_4.rst``. groute_15 to groute_23 are described in ``groute_15.rst``
+with the same columns.
 
 2. Records
 ==========

@@ -120,3 +120,18 @@ reason = "BIST command held while the TAP request is synchronized into clk"
 scheme = "qualified"
 from   = ["u_test.u_mbist.result_flags[*]_reg", "u_test.u_mbist.result_macro[*]_reg", "u_test.u_mbist.result_pass[*]_reg", "u_test.u_mbist.u_diag.map_a[*]_reg", "u_test.u_mbist.u_diag.map_b[*]_reg"]
 reason = "BIST results held stable while the synchronized done flag is high, and captured by the TAP only then"
+
+# ======================================================================
+# Power and IR drop
+# ======================================================================
+
+# The workload runs in the functional mode. The ten TopMetal1 supply pins at
+# mid-height, where the chip's TopMetal2 strap feeds each rail at five points
+# (floorplan description, Section 7.2), are the sources of the IR analysis.
+# The points are the pins' centres as pdn.tcl places them on this die.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 256.90, 788.13], ["TopMetal1", 760.70, 788.13], ["TopMetal1", 1264.50, 788.13],
+               ["TopMetal1", 1768.30, 788.13], ["TopMetal1", 2272.10, 788.13]]
+sources.VSS = [["TopMetal1", 241.90, 788.13], ["TopMetal1", 745.70, 788.13], ["TopMetal1", 1249.50, 788.13],
+               ["TopMetal1", 1753.30, 788.13], ["TopMetal1", 2257.10, 788.13]]

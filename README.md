@@ -10,14 +10,15 @@ is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
 **The block is not signed off.** It has been taken through placement,
-scan stitching, spare-cell placement and the clock tree, and ten global
-routes of a changed architecture have been run. Every one overflows over
-the buffer macros (20,982 overflows at best, `runs/groute_4.rst`), so
+scan stitching, spare-cell placement and the clock tree, and the first
+global route. The committed floorplan stands the power macros level with
+the buffer channels, adds a channel between the buffer columns, and gives
+the global router Metal5 over the macros; the route still overflows 546
+times at the macro edges beside channels A and B (`runs/groute_15.rst`), so
 detailed routing, fill, the GDS and the full sign-off run have not been
-made. The upright passages that the outline leaves across the four buffer
-rows cannot carry the nets that cross them, and the next change must
-either turn the buffer macros or split the BIST compare by region. Every
-open item stands in `signoff/pending` or in the table below.
+made. Every open item stands in `signoff/pending` or in the table below.
+
+![Congested gcells of the committed flow's global route](runs/groute_23_congestion.png)
 
 ![Placed layout](runs/place_8.png)
 
@@ -30,14 +31,14 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.078 ns placed, −0.190 ns after the clock tree (groute_8); +0.014 to +0.074 ns after the clock tree in groute_11 to groute_13 | `runs/groute_4.rst` |
-| Hold, both corners | ≥ 0 | +0.155 ns slow, +0.071 ns fast after the clock tree (groute_8) | `runs/groute_4.rst` |
-| Routing | no overflow, no DRC | 20,982 global-route overflows at best; detailed route not run | `runs/groute_4.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.007 ns placed, −0.192 ns after the clock tree (groute_23, one path); −3.675 ns on the congested global route before repair (groute_22) | `runs/groute_15.rst` |
+| Hold, both corners | ≥ 0 | +0.189 ns slow, +0.071 ns fast after the clock tree (groute_23) | `runs/groute_15.rst` |
+| Routing | no overflow, no DRC | 546 global-route overflows (groute_23); detailed route not run | `runs/groute_15.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,826 cells with ties on the current RTL (44,169 logic cells on the earlier RTL) | `build/flow/reports/synth_stat.txt`, `runs/synth_cells.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
 | Scan | 16 chains balanced within 5% | 16 chains of 594 and 595 flops, 15 lockup latches, each ending on a reset flop; flushed in simulation on the earlier stitched netlist | `flow/stitch.tcl`, `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
-| Spare cells | every point within 150 um of a cluster | worst point 147.6 um on the spare-cell database, 162 clusters | `scripts/check_spares.tcl` |
+| Spare cells | every point within 150 um of a cluster | worst point 148.9 um on the spare-cell database of groute_23, 166 clusters | `scripts/check_spares.tcl` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%; survivors 35, 91 and 102 listed below | `signoff run --only mutants` |
 | Gate-level bench | every run on both netlists | all 11 runs pass on the synthesized netlist of the current RTL from four start states; no final netlist exists | `signoff run --only gatesim` |
@@ -56,7 +57,11 @@ figures, with the run that produced each. Runs are described in `runs/`.
   RTL as read (review R24).
 - The hand-off views (`make views`), `make signoff` and the IR, power, DRC,
   LVS, antenna and density checks have never run, because no routed
-  database exists.
+  database exists. The IR sources in `signoff/tbaq.toml` are the supply
+  pins' centres as the grid stage places them on this die.
+- The mutant check's proofs of equivalence take about 12.5 minutes here;
+  a CI runner once stopped them at 15 minutes, which counted the proved
+  mutants as survivors. The patience is now 6 (30 minutes).
 
 ## Layout of the repository
 
@@ -68,7 +73,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | `tests/cases/` | Generated stimulus and expected output of each bench case |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | Tcl and Python scripts of each flow stage |
-| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift |
+| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, BIST, floorplan, integration notes, review table |
 | `runs/` | Run table and run records |
@@ -90,7 +95,9 @@ The test command, which CI runs, is
 It runs `signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan stitching with the floorplan and scan
 checks, `signoff run --early` on the placed database, the four-state reset
-simulation and the scan shift simulation. From a clean checkout it took
+simulation, the global-router probe (`make grt-probe`, which holds the
+router's model of Metal5 over a buffer SRAM) and the scan shift
+simulation. From a clean checkout it took
 about 27 minutes on this machine on 23 December 2026, 21 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow to the first global route,
 `make signoff` rebuilds to the filled GDS, writes the hand-off views and
