@@ -236,10 +236,11 @@ named in Section 2.
        path beside the power macros (R25), edge strips behind the FFT row
        and the north buffer row (R26), and back channels and edge strips
        blocked while the logic is placed (R27), then the power macros
-       level with the buffer channels and a centre channel (R28). The
-       overflow fell from 27,666 to 546 (groute_23).
-     - Global routes groute_4 to groute_23 (``runs/groute_4.rst``,
-       ``runs/groute_15.rst``)
+       level with the buffer channels and a centre channel (R28), and the
+       gather registers held in their own channels (R29). The overflow
+       fell from 27,666 to 121 (groute_26).
+     - Global routes groute_4 to groute_32 (``runs/groute_4.rst``,
+       ``runs/groute_15.rst``, ``runs/groute_24.rst``)
      - Open
    * - R23
      - The compare stage selected the macro under test from 1,120 bits of
@@ -307,13 +308,29 @@ named in Section 2.
        the plan intends (architecture, Section 8).
      - High
      - Power macros level with channels A and B, an 80 um channel between
-       the buffer columns, channels A and B of at least 185 and 150 um,
+       the buffer columns, channels A and B of at least 200 and 160 um
+       (the FFT channel sized at 0.60, since it never overflows),
        TopMetal1 in the global router's range at no capacity, and the back
        channels blocked while the clock tree is built.
      - ``make grt-probe`` (fails with Metal5 on top, passes with the
        flow's range), floorplan check, global routes groute_15 to
-       groute_23 (``runs/groute_15.rst``)
-     - Open: 546 overflows remain
+       groute_32 (``runs/groute_15.rst``, ``runs/groute_24.rst``)
+     - Open: 121 overflows remain (groute_26)
+   * - R29
+     - Each half's BIST gather register and the compare stood in the
+       centre channel's free rows beside the macros between channels A and
+       B, outside the channels whose read data they take, so all 256
+       read-data nets of a half ran along one macro edge of the channel
+       and climbed over the macro to reach them.
+     - High
+     - The 64 gather registers of each half are held in the middle of
+       their own channel at the centre channel during global placement
+       and legalized with the rest (``flow/place.tcl``).
+     - Global routes groute_24 to groute_26 (``runs/groute_24.rst``):
+       546 overflows to 205 with the registers held, 121 with the taller
+       channels and Metal5 at 0.05
+     - Open: the words between the halves and to the compare, and the
+       junctions with the east channel, still overflow
 
 2. Status
 =========

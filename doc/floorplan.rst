@@ -88,16 +88,16 @@ Instance                   Name                     x (um)    y (um)    Orient  
 u_fft.fft_d128.u_macro     FFT_D128                 4.80      26.46     MX      FFT channel
 u_fft.fft_d64.u_macro      FFT_D64                  727.68    26.46     MX      FFT channel
 u_fft.fft_d32.u_macro      FFT_D32                  1,450.56  26.46     MX      FFT channel
-u_buffer.buf_0.u_macro     BUF_0                    4.80      404.46    MX      Channel A
-u_buffer.buf_1.u_macro     BUF_1                    869.28    404.46    MX      Channel A
-u_buffer.buf_2.u_macro     BUF_2                    4.80      782.46    R0      Channel A
-u_buffer.buf_3.u_macro     BUF_3                    869.28    782.46    R0      Channel A
-u_buffer.buf_4.u_macro     BUF_4                    4.80      1,016.82  MX      Channel B
-u_buffer.buf_5.u_macro     BUF_5                    869.28    1,016.82  MX      Channel B
+u_buffer.buf_0.u_macro     BUF_0                    4.80      378.00    MX      Channel A
+u_buffer.buf_1.u_macro     BUF_1                    869.28    378.00    MX      Channel A
+u_buffer.buf_2.u_macro     BUF_2                    4.80      771.12    R0      Channel A
+u_buffer.buf_3.u_macro     BUF_3                    869.28    771.12    R0      Channel A
+u_buffer.buf_4.u_macro     BUF_4                    4.80      1,005.48  MX      Channel B
+u_buffer.buf_5.u_macro     BUF_5                    869.28    1,005.48  MX      Channel B
 u_buffer.buf_6.u_macro     BUF_6                    4.80      1,357.02  R0      Channel B
 u_buffer.buf_7.u_macro     BUF_7                    869.28    1,357.02  R0      Channel B
-u_power.power_0.u_macro    POWER_0                  1,751.04  619.92    MX      Allocator channel
-u_power.power_1.u_macro    POWER_1                  1,751.04  1,213.38  R0      Allocator channel
+u_power.power_0.u_macro    POWER_0                  1,751.04  601.02    MX      Allocator channel
+u_power.power_1.u_macro    POWER_1                  1,751.04  1,205.82  R0      Allocator channel
 u_alloc.map_0.u_macro      MAP_0                    1,751.04  1,447.74  R0      Quantizer channel
 u_alloc.map_1.u_macro      MAP_1                    2,007.84  1,447.74  R0      Quantizer channel
 =========================  =======================  ========  ========  ======  ======================
@@ -121,10 +121,12 @@ multiplexers, tie cells, hold buffers and spare cells of the macros that
 face it. A back channel must be at least 40 um, so that 20 um of sites lie
 between the halos for spare cells. The need of a channel is the cell area of
 the units it serves divided by 0.53 and by the channel's length. Channel A
-is at least 185 um and channel B at least 150 um, for their horizontal
-buses (``runs/groute_15.rst``), and both hold a power macro with a row on
-either side. The FFT channel takes the height that is left, less three rows
-that channel B keeps from rounding. In the east strip the power macros
+is at least 200 um and channel B at least 160 um, for their horizontal
+buses (``runs/groute_15.rst``, ``runs/groute_24.rst``), and both hold a
+power macro with a row on either side. The FFT channel, which has never
+overflowed, is sized at the placement density (0.60) rather than 0.53, and
+takes the height that is left, less three rows that channel B keeps from
+rounding. In the east strip the power macros
 follow the buffer channels, the allocator channel lies between them and the
 quantizer channel between POWER_1 and the maps. The widths are listed in the
 next table.
@@ -132,20 +134,20 @@ next table.
 =====================  ==========  =========  ===========  ========================================
 Channel                Width (um)  Min (um)   Need (um)    Logic
 =====================  ==========  =========  ===========  ========================================
-FFT channel            241.0       80         237.9        FFT, ingest, test access and BIST
-Channel A              186.7       185        63.1         Buffer half 0, quantizer reads
+FFT channel            214.6       80         210.1        FFT, ingest, test access and BIST
+Channel A              201.8       200        63.1         Buffer half 0, quantizer reads
 Back channel           43.0        40                      Spare cells
-Channel B              148.9       150        63.1         Buffer half 1, quantizer reads
-Allocator channel      456.5       80         522.3        Allocator, power accumulation
-Quantizer channel      97.4        80         389.4        Quantizer, packer
+Channel B              160.2       160        63.1         Buffer half 1, quantizer reads
+Allocator channel      467.8       80         522.3        Allocator, power accumulation
+Quantizer channel      105.0       80         389.4        Quantizer, packer
 Centre channel         80.0        80                      Upright links of the west column
 East upright channel   97.3        80                      Buffer, quantizer and BIST links
 East path              60.4                                East strip's own upright links
 =====================  ==========  =========  ===========  ========================================
 
-Channel B's minimum of 150 um is met to within the row grid (148.9 um). The
-quantizer channel is 292 um short of the need of the quantizer and packer
-at 53%, and the allocator channel 66 um short of its own. The placer
+The FFT channel's need is taken at 0.60. The quantizer channel is 284 um
+short of the need of the quantizer and packer at 53%, and the allocator
+channel 55 um short of its own. The placer
 spreads their remaining cells into the east channel and the east ends of
 channels A and B.
 
@@ -162,11 +164,16 @@ centre channel. Metal5 runs east to west over the macros. The global router
 sees it there only with TopMetal1 in its range at no capacity
 (``flow/settings.tcl``, ``scripts/grt_macro_probe.tcl``). The global routes
 of this arrangement still overflow at the edges of the macros beside
-channel A (``runs/groute_15.rst``), which is the open item of this
-floorplan.
+channels A and B and at the power macros (``runs/groute_24.rst``), which is
+the open item of this floorplan.
 
 Back channels and edge strips hold only spare cells. They are blocked while
 the logic is placed, and opened again for the spare-cell stage.
+
+The BIST gather register of each buffer half is held in the middle of its
+own channel (A for half 0, B for half 1) at the centre channel during
+global placement and legalized with the rest, so that the half's read data
+meet it across the channel's height (review R29, ``runs/groute_24.rst``).
 
 5. Ports
 ========
@@ -178,9 +185,9 @@ table.
 ===============================================  ======  ==============================================
 Ports                                            Edge    Region
 ===============================================  ======  ==============================================
-smp_valid, smp_ready, smp_i, smp_q,              West    173.4 to 394.5 um, the FFT channel's west end
+smp_valid, smp_ready, smp_i, smp_q,              West    173.4 to 368.0 um, the FFT channel's west end
 smp_line_start
-code_valid, code_ready, code_data, code_last     East    1,213.4 to 1,398.7 um, beside POWER_1 and the
+code_valid, code_ready, code_data, code_last     East    1,205.8 to 1,398.7 um, beside POWER_1 and the
                                                          quantizer channel, below the keep-out
 AHB-Lite, TAP, scan, clocks and resets           South   2,163.3 to 2,504.2 um, east of the FFT row
 ===============================================  ======  ==============================================

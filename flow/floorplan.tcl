@@ -132,7 +132,9 @@ proc channel_need {area length} {
     global target_utilization
     return [expr {$area / ($target_utilization * $length)}]
 }
-set fft_need    [channel_need [expr {$unit_area(u_fft) + $unit_area(u_ingest)}] $core_width]
+# The FFT channel is sized at its own utilization (flow/settings.tcl)
+set fft_need    [expr {[channel_need [expr {$unit_area(u_fft) + $unit_area(u_ingest)}] $core_width] \
+                       * $target_utilization / $fft_channel_utilization}]
 set strip_length [expr {$core_width - 2 * $buffer_width - $centre_channel - $upright_channel_min - $two_port_width}]
 set alloc_need  [channel_need [expr {$unit_area(u_alloc) + $unit_area(u_power)}] [expr {$two_port_width + $strip_length / 2}]]
 set quant_need  [channel_need [expr {$unit_area(u_quant) + $unit_area(u_pack)}] [expr {$two_port_width + $strip_length / 2}]]

@@ -27,7 +27,69 @@ set back_blockages [block_back_channels]
 # Ports that switch get a buffer of their own at the edge
 buffer_ports -inputs -outputs
 
+# ----------------------------------------------------------------------
+# BIST gather registers in the middle of their buffer channels
+# ----------------------------------------------------------------------
+
+# Each half's gather register ORs the read words of the four buffer macros
+# that face one buffer channel (A for half 0, B for half 1). Left free, the
+# placer puts it in the free rows of the centre channel level with the macros
+# between the channels, so that all 256 read-data nets of the half run along
+# one macro edge of the channel and climb over that macro to reach it
+# (runs/groute_24.rst). The registers are held in the middle of their own
+# channel at the centre channel during global placement, so that the read
+# data meet them across the whole height of the channel, and are legalized
+# with the rest.
+proc buffer_channel_centre {south_macro north_macro} {
+    set block [ord::get_db_block]
+    set south [[$block findInst $south_macro] getBBox]
+    set north [[$block findInst $north_macro] getBBox]
+    set east  [[$block findInst u_buffer.buf_1.u_macro] getBBox]
+    set x [expr {([$south xMax] + [$east xMin]) / 2}]
+    set y [expr {([$south yMax] + [$north yMin]) / 2}]
+    return [list $x $y]
+}
+proc hold_group {pattern centre} {
+    global dbu row_height site_width
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set insts {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend insts $inst
+        }
+    }
+    if {[llength $insts] == 0} {
+        error "No instance matches $pattern"
+    }
+    lassign $centre x_centre y_centre
+    set columns [expr {max(1, int(ceil(sqrt([llength $insts]) / 2.0)))}]
+    set rows    [expr {int(ceil(double([llength $insts]) / $columns))}]
+    set pitch_x [expr {round(16 * $site_width * $dbu)}]
+    set pitch_y [expr {round($row_height * $dbu)}]
+    set x0 [expr {$x_centre - $columns * $pitch_x / 2}]
+    set y0 [expr {[$core yMin] + (($y_centre - [$core yMin]) / $pitch_y - $rows / 2) * $pitch_y}]
+    set i 0
+    foreach inst $insts {
+        set x [expr {$x0 + ($i % $columns) * $pitch_x}]
+        set y [expr {$y0 + ($i / $columns) * $pitch_y}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr i
+    }
+    puts [format "Held at (%.1f, %.1f): %d cells of %s" \
+        [expr {double($x_centre) / $dbu}] [expr {double($y_centre) / $dbu}] [llength $insts] $pattern]
+    return $insts
+}
+set held [concat \
+    [hold_group {u_gather_buf_0.gathered*} [buffer_channel_centre u_buffer.buf_0.u_macro u_buffer.buf_2.u_macro]] \
+    [hold_group {u_gather_buf_1.gathered*} [buffer_channel_centre u_buffer.buf_4.u_macro u_buffer.buf_6.u_macro]]]
+
 global_placement -timing_driven -density $place_density -pad_left $place_pad_global -pad_right $place_pad_global
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------
 # Capture flops at the macro pins

@@ -112,13 +112,18 @@ set back_channel_min    40.0
 set upright_channel_min 80.0
 
 # Channels A and B carry each buffer half's write, read and BIST buses along
-# the whole block. About 400 nets cross either channel's height at the centre
-# channel, where a 145 um channel gives about 465 horizontal tracks after
-# the adjustments below. Channel A also draws the BIST and TAP logic, which
-# reaches every macro, and held most of the overflow that remained at 165 um
-# each (runs/groute_15.rst)
-set channel_a_min       185.0
-set channel_b_min       150.0
+# the whole block, and channel A also draws the BIST and TAP logic, which
+# reaches every macro. With the gather registers in their channels, 185 um
+# and 150 um left 205 overflows at the macro edges beside the channels, and
+# 200 um and 160 um left 156 (runs/groute_24.rst)
+set channel_a_min       200.0
+set channel_b_min       160.0
+
+# The FFT channel holds only the FFT and the ingest logic, which route in it
+# without overflow, so it is sized at the placement density rather than the
+# starting utilization, and the height that this frees goes to channels A
+# and B (runs/groute_24.rst)
+set fft_channel_utilization 0.60
 
 # Rows behind a macro on the core's north or south edge, for spare cells,
 # where the macro is too tall for a cluster in its pin channel to reach the edge
@@ -173,8 +178,10 @@ set clock_layer_max  Metal5
 # Metal3 leaves the detailed router room and shortens its run, but the
 # passages across the buffer rows and the buffer channels bind here: Metal2
 # at 0.65 and Metal3 at 0.5 left 5,975 and 3,195 overflows where 0.4 and 0.3
-# left 1,573 (runs/groute_15.rst)
-set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.15}
+# left 1,573 (runs/groute_15.rst). Metal5 carries no cell pins and, outside
+# the macros, no grid, so it keeps 0.05 as Metal4 does: 0.15 left 156
+# overflows and 0.05 left 121 on the same placement (runs/groute_24.rst)
+set layer_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.05 Metal5 0.05}
 
 # The global router closes the top layer of its range over a macro whenever
 # the layer below holds the macro's shapes, so with Metal5 on top it sees no

@@ -51,7 +51,14 @@ groute_19                  groute, overflow  +0.086    0.000     0.072     5,975
 groute_20                  groute, overflow  +0.086    0.000     0.074     1,573                  not recorded
 groute_21                  groute, overflow  +0.083    0.000     0.072     1,581                  not recorded
 groute_22                  groute, overflow  +0.083    0.000     0.072     942                    not recorded
-groute_23 (committed)      groute, overflow  -0.192    -0.192    0.071     546                    not recorded
+groute_23                  groute, overflow  -0.192    -0.192    0.071     546                    not recorded
+groute_24                  groute, overflow  +0.094    0.000     0.068     205                    not recorded
+groute_25                  groute, overflow  +0.082    0.000     0.047     156                    not recorded
+groute_26 (committed)      groute, overflow  +0.082    0.000     0.047     121                    not recorded
+groute_27                  groute, overflow  +0.095    0.000     0.071     134                    not recorded
+groute_28                  groute, overflow  -0.019    -0.019    0.078     122                    not recorded
+groute_29                  groute, overflow  +0.079    0.000     0.073     2,833                  not recorded
+groute_30                  groute, overflow  +0.041    0.000     0.069     116                    not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -63,7 +70,7 @@ the GDS and fill scripts. For groute_4 to groute_14 the timing columns are
 the clock-tree stage's (placement estimate, hold the worse corner), except
 groute_5, whose figures are from placement; they are described in
 ``groute_4.rst``. groute_15 to groute_23 are described in ``groute_15.rst``
-with the same columns.
+and groute_24 to groute_32 in ``groute_24.rst``, with the same columns.
 
 2. Records
 ==========

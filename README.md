@@ -12,13 +12,14 @@ macros.
 **The block is not signed off.** It has been taken through placement,
 scan stitching, spare-cell placement and the clock tree, and the first
 global route. The committed floorplan stands the power macros level with
-the buffer channels, adds a channel between the buffer columns, and gives
-the global router Metal5 over the macros; the route still overflows 546
-times at the macro edges beside channels A and B (`runs/groute_15.rst`), so
-detailed routing, fill, the GDS and the full sign-off run have not been
-made. Every open item stands in `signoff/pending` or in the table below.
+the buffer channels, adds a channel between the buffer columns, gives
+the global router Metal5 over the macros, and holds the BIST gather
+registers in their own buffer channels; the route still overflows 121
+times at the macro edges beside channels A and B and the power macros
+(`runs/groute_24.rst`), so detailed routing, fill, the GDS and the full
+sign-off run have not been made. Every open item stands in `signoff/pending` or in the table below.
 
-![Congested gcells of the committed flow's global route](runs/groute_23_congestion.png)
+![Congested gcells of the committed flow's global route](runs/groute_26_congestion.png)
 
 ![Placed layout](runs/place_8.png)
 
@@ -31,14 +32,14 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.007 ns placed, −0.192 ns after the clock tree (groute_23, one path); −3.675 ns on the congested global route before repair (groute_22) | `runs/groute_15.rst` |
-| Hold, both corners | ≥ 0 | +0.189 ns slow, +0.071 ns fast after the clock tree (groute_23) | `runs/groute_15.rst` |
-| Routing | no overflow, no DRC | 546 global-route overflows (groute_23); detailed route not run | `runs/groute_15.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.082 ns after the clock tree (groute_26); −1.405 ns on the congested global route before repair (groute_26), on a BIST path into a buffer SRAM's address | `runs/groute_24.rst` |
+| Hold, both corners | ≥ 0 | +0.135 ns slow, +0.047 ns fast after the clock tree (groute_26); −0.032 ns slow, −0.150 ns fast on the global route before repair | `runs/groute_24.rst` |
+| Routing | no overflow, no DRC | 121 global-route overflows (groute_26); detailed route not run | `runs/groute_24.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,826 cells with ties on the current RTL (44,169 logic cells on the earlier RTL) | `build/flow/reports/synth_stat.txt`, `runs/synth_cells.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
 | Scan | 16 chains balanced within 5% | 16 chains of 594 and 595 flops, 15 lockup latches, each ending on a reset flop; flushed in simulation on the earlier stitched netlist | `flow/stitch.tcl`, `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
-| Spare cells | every point within 150 um of a cluster | worst point 148.9 um on the spare-cell database of groute_23, 166 clusters | `scripts/check_spares.tcl` |
+| Spare cells | every point within 150 um of a cluster | worst point 148.9 um on the spare-cell database of groute_26, 162 clusters | `scripts/check_spares.tcl` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90%; survivors 35, 91 and 102 listed below | `signoff run --only mutants` |
 | Gate-level bench | every run on both netlists | all 11 runs pass on the synthesized netlist of the current RTL from four start states; no final netlist exists | `signoff run --only gatesim` |
