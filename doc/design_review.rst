@@ -239,7 +239,7 @@ named in Section 2.
        level with the buffer channels and a centre channel (R28), and the
        gather registers held in their own channels (R29). The overflow
        fell from 27,666 to 121 (groute_26).
-     - Global routes groute_4 to groute_32 (``runs/groute_4.rst``,
+     - Global routes groute_4 to groute_35 (``runs/groute_4.rst``,
        ``runs/groute_15.rst``, ``runs/groute_24.rst``)
      - Open
    * - R23
@@ -314,7 +314,7 @@ named in Section 2.
        channels blocked while the clock tree is built.
      - ``make grt-probe`` (fails with Metal5 on top, passes with the
        flow's range), floorplan check, global routes groute_15 to
-       groute_32 (``runs/groute_15.rst``, ``runs/groute_24.rst``)
+       groute_35 (``runs/groute_15.rst``, ``runs/groute_24.rst``)
      - Open: 121 overflows remain (groute_26)
    * - R29
      - Each half's BIST gather register and the compare stood in the
@@ -328,7 +328,8 @@ named in Section 2.
        and legalized with the rest (``flow/place.tcl``).
      - Global routes groute_24 to groute_26 (``runs/groute_24.rst``):
        546 overflows to 205 with the registers held, 121 with the taller
-       channels and Metal5 at 0.05
+       channels and Metal5 at 0.05; held towards the middle of the block
+       instead, 143 (groute_34)
      - Open: the words between the halves and to the compare, and the
        junctions with the east channel, still overflow
 

@@ -4,7 +4,7 @@
 .. ======================================================================
 
 ==================================
-Global route, runs 24 to 32
+Global route, runs 24 to 35
 ==================================
 
 1. Runs
@@ -35,6 +35,11 @@ groute_29   groute_27 with channels A and B at 190.4 um and 171.5 um
 groute_30   groute_28 with channels A and B at 190.4 um and 171.5 um
 groute_31   groute_26 with a 60 um centre channel (east channel 117 um)
 groute_32   groute_30 with a 60 um centre channel (east channel 117 um)
+groute_33   groute_26 with a 95 um centre channel (east channel 82 um)
+groute_34   groute_26 with the gather registers held three quarters of
+            the way across their channel towards the middle of the block
+            (channel A's north part, channel B's south part)
+groute_35   groute_34 with a 95 um centre channel
 ==========  ==============================================================
 
 2. Results
@@ -52,10 +57,13 @@ groute_25   +0.082      0.135       0.047       156 (145)        29 min
 groute_26   +0.082      0.135       0.047       121 (114)        29 min
 groute_27   +0.095      0.130       0.071       134 (121)        23 min
 groute_28   -0.019      0.158       0.078       122 (103)        16 min
-groute_29   +0.079      0.125       0.073       2,833 (2,541)    not read
+groute_29   +0.079      0.125       0.073       2,833 (2,541)    35 min
 groute_30   +0.041      0.096       0.069       116 (96)         16 min
-groute_31   see Section 5
-groute_32   see Section 5
+groute_31   +0.059      0.135       0.063       225 (210)        23 min
+groute_32   +0.070      0.064       0.068       149 (140)        27 min
+groute_33   -0.147      0.106       0.064       116 (110)        31 min
+groute_34   +0.083      0.166       0.075       143 (141)        35 min
+groute_35   +0.059      0.163       0.071       147 (141)        37 min
 ==========  ==========  ==========  ==========  ===============  ==========
 
 groute_25 and groute_26 have the same placement (only the router's setting
@@ -126,6 +134,20 @@ groute_27 but for the channel heights, diverged: the router's demand rose
 from 631,000 to 884,000 and it stopped at 2,833, so the router is close to
 its limit here and single runs swing widely.
 
+The upright channels were then tried. A 60 um centre channel with a
+117 um east channel raised the overflow (groute_31: 225 against 121;
+groute_32: 149 against 116), so the centre channel binds; a 95 um centre
+channel with an 82 um east channel gave 116 (groute_33), within the spread
+of single runs. Holding the gather registers towards the middle of the
+block, where the words between the halves leave their channels, gave 143
+and 147 (groute_34, groute_35). Every arrangement since groute_26 has
+ended between 116 and 149 but for the diverged groute_29, and in all of
+them the router's extra iterations stopped early on its limit of overflow
+increases (GRT-0230) rather than at the 100 iterations. No setting tried
+here removes the last overflows; the words that cross between the halves
+and to the BIST compare, and the junctions with the east channel, are
+where the next change has to act.
+
 4. Repair past the overflow (probe)
 ===================================
 
@@ -136,20 +158,34 @@ worst setup slack -2.241 ns (TNS -55.79), on the path from
 ``u_test.u_mbist.bist_active_reg`` through the placer's buffer tree to
 ``u_buffer.buf_0.u_macro/A_ADDR[2]`` (a 0.257 pF load on a buf_1, slew
 1.618 ns), hold -0.051 ns slow and -0.276 ns fast (TNS -12.31), worst SRAM
-read slack +1.369 ns. See Section 5 for how far the repair went.
+read slack +1.369 ns.
+
+``repair_design`` then ran for about 2 h 10 min without printing a line
+past its first and was stopped. A stack sample taken with gdb showed it
+inserting a repeater and the global router re-routing the nets that this
+dirtied (``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``)
+from ``resizeToTargetSlew``. On a congested route each such re-route is a
+maze search, so the incremental repair as written cannot run on an
+overflowing route in useful time; whether it runs in time on an
+overflow-free one is not known.
 
 5. State and next step
 ======================
 
 The committed flow is groute_26's. The global route overflows 121 times, so
 the stage stops before repair, as it is written to, and no detailed route
-exists. groute_31, groute_32 and the repair probe were still running when
-this record was written; their figures are not claimed here.
+exists. The next steps are a change at the words between the halves (the
+BIST compare's place, or the gather and compare registers together in one
+channel) and, before the first overflow-free route reaches repair, a repair
+order that does not re-route on every repeater (the design repair on the
+placement estimate before the incremental route, or in smaller steps).
 
 6. Not checked
 ==============
 
 The timing figures are the placement and global-route estimates. No run
 was taken past the first global route except the probe of Section 4. The
-floorplan and spare-cell checks were not run on these runs' databases;
-``make ci`` runs them on the committed flow.
+floorplan, scan and spare-cell checks (``make check-floorplan check-scan
+check-spares``) were run on groute_26's databases and pass (spare reach:
+worst point 148.9 um from a cluster, 162 clusters); they were not run on
+the other runs' databases.

@@ -59,6 +59,11 @@ groute_27                  groute, overflow  +0.095    0.000     0.071     134  
 groute_28                  groute, overflow  -0.019    -0.019    0.078     122                    not recorded
 groute_29                  groute, overflow  +0.079    0.000     0.073     2,833                  not recorded
 groute_30                  groute, overflow  +0.041    0.000     0.069     116                    not recorded
+groute_31                  groute, overflow  +0.059    0.000     0.063     225                    not recorded
+groute_32                  groute, overflow  +0.070    0.000     0.064     149                    not recorded
+groute_33                  groute, overflow  -0.147    -0.147    0.064     116                    not recorded
+groute_34                  groute, overflow  +0.083    0.000     0.075     143                    not recorded
+groute_35                  groute, overflow  +0.059    0.000     0.071     147                    not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -70,7 +75,7 @@ the GDS and fill scripts. For groute_4 to groute_14 the timing columns are
 the clock-tree stage's (placement estimate, hold the worse corner), except
 groute_5, whose figures are from placement; they are described in
 ``groute_4.rst``. groute_15 to groute_23 are described in ``groute_15.rst``
-and groute_24 to groute_32 in ``groute_24.rst``, with the same columns.
+and groute_24 to groute_35 in ``groute_24.rst``, with the same columns.
 
 2. Records
 ==========

@@ -60,6 +60,10 @@ figures, with the run that produced each. Runs are described in `runs/`.
   LVS, antenna and density checks have never run, because no routed
   database exists. The IR sources in `signoff/tbaq.toml` are the supply
   pins' centres as the grid stage places them on this die.
+- The route stage's design repair re-routes the nets of every repeater it
+  inserts; on groute_25's overflowing route it ran 2 h 10 min without
+  finishing and was stopped (a probe, `runs/groute_24.rst`, Section 4).
+  Its run time on an overflow-free route is not known.
 - The mutant check's proofs of equivalence take about 12.5 minutes here;
   a CI runner once stopped them at 15 minutes, which counted the proved
   mutants as survivors. The patience is now 6 (30 minutes).
