@@ -252,8 +252,8 @@ the chains are stitched after placement.
 A back edge that faces the core edge must have a strip of a halo and two
 rows behind it, unless the macro with its halo is shorter than the
 spare-cell reach less two rows. On 23 December 2026 the grid, placed and
-stitched databases of the committed floorplan (groute_23) passed, and the
-spare-cell check found the worst point 148.9 um from a cluster (166
+stitched databases of the committed floorplan (groute_26) passed, and the
+spare-cell check found the worst point 148.9 um from a cluster (162
 clusters). On 22 December 2026 both databases passed
 the check as it then stood. A copy of the grid database with
 BUF_3 turned to R180, FFT_D64 moved 15 um west and one cell moved into the

@@ -103,7 +103,7 @@ checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM) and the scan shift
 simulation. From a clean checkout it took
-about 25 minutes on this machine on 23 December 2026 (24 min 29 s, after the floorplan change), 20 of them in the mutant check. `make place` builds the
+about 28 minutes on this machine on 23 December 2026 (27 min 47 s, with the gather registers held in their channels), 22 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow to the first global route,
 `make signoff` rebuilds to the filled GDS, writes the hand-off views and
 runs the full sign-off and the project's own checks on the final database, and `make fourstate` and `make scan-sim` run the
