@@ -194,6 +194,57 @@ foreach inst [lsort -unique [lmap entry $macro_clock_pins {lindex $entry 0}]] {
     incr macro_index
 }
 
+# ----------------------------------------------------------------------
+# Registers on the tree's upper levels
+# ----------------------------------------------------------------------
+
+# The tree builder leaves a few registers on branch nets that also feed the
+# next level's buffers: groute_52's tree had 40 such flops, up to 599 um
+# from their driver, and on groute_49's route one of them,
+# u_test.u_mbist.bist_a_wen[8]_reg, read 206.98 ps of clock slew at the
+# typical corner against 150 (signoff_1). Each gets a leaf buffer of the
+# tree's own leaf size beside it, which also puts it at the leaves' depth.
+# Clock gates stay where the builder balanced their subtrees.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set stray_index 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [string match *_leaf_* [$net getName]]} {
+        continue
+    }
+    set feeds_tree 0
+    set stray_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* [$master getName]]} {
+            lappend stray_pins $iterm
+        } elseif {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+            set feeds_tree 1
+        }
+    }
+    if {!$feeds_tree} {
+        continue
+    }
+    foreach iterm $stray_pins {
+        set register [$iterm getInst]
+        set name     "clkstray_$stray_index"
+        set buffer   [odb::dbInst_create $block $leaf_master $name]
+        set leaf     [odb::dbNet_create $block "${name}_net"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        $iterm disconnect
+        $iterm connect $leaf
+        lassign [$register getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr stray_index
+    }
+}
+puts "Leaf buffers for registers on upper tree levels: $stray_index"
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -68,7 +68,7 @@ def candidates(width, height, step_x, step_y, offset_x=0.0, offset_y=0.0, select
     return region
 
 
-def place(layer, boxes_region, obstacles, spacing):
+def place_region(layer, boxes_region, obstacles, spacing):
     boxes_region.merged_semantics = False
     grown = boxes_region.sized(um(spacing), um(spacing), 2)
     grown.merged_semantics = False
@@ -76,7 +76,11 @@ def place(layer, boxes_region, obstacles, spacing):
     kept.merged_semantics = False
     kept = kept.sized(-um(spacing), -um(spacing), 2)
     top.shapes(layout.layer(layer, 22)).insert(kept)
-    return kept.count()
+    return kept
+
+
+def place(layer, boxes_region, obstacles, spacing):
+    return place_region(layer, boxes_region, obstacles, spacing).count()
 
 
 report = []
@@ -92,14 +96,27 @@ report = []
 # 0.42 um from drawn metal and pins and 1 um from transistor markers. The
 # monitor's keep-out gets no fill below TopMetal1, and the SRAMs get none
 # below Metal5, since their own layout sets their density there.
+#
+# On Metal2 and Metal3, which stayed under 35% with one grid of 1 um
+# squares, three more grids of 1 um squares, shifted by half a step in x, y
+# and both, take the gaps that the first grid's alignment missed; each keeps
+# 0.42 um from all squares placed before it (M2Fil.b, M3Fil.b).
 metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 for name, layer in metals:
     drawn = shapes(layer, 0) + shapes(layer, 2)
     blocked = keepout + shapes(layer, 23) + transistor_marker.sized(um(0.58), um(0.58), 2)
     if layer != 67:
         blocked += macros
-    placed = place(layer, candidates(4.0, 4.0, 5.0, 5.0), drawn + blocked, 0.42)
-    placed += place(layer, candidates(1.0, 1.0, 1.42, 1.42, 0.21, 0.21), drawn + blocked + shapes(layer, 22).sized(um(1.58), um(1.58), 2), 0.42)
+    large = place_region(layer, candidates(4.0, 4.0, 5.0, 5.0), drawn + blocked, 0.42)
+    placed = large.count()
+    obstacles = drawn + blocked + large.sized(um(1.58), um(1.58), 2)
+    offsets = [(0.21, 0.21)]
+    if layer in (10, 30):
+        offsets += [(0.92, 0.21), (0.21, 0.92), (0.92, 0.92)]
+    for offset_x, offset_y in offsets:
+        small = place_region(layer, candidates(1.0, 1.0, 1.42, 1.42, offset_x, offset_y), obstacles, 0.42)
+        placed += small.count()
+        obstacles += small
     report.append((name, placed))
 
 # ----------------------------------------------------------------------

@@ -92,6 +92,8 @@ global_connect
 set back_blockages [block_back_channels]
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+size_reset_trees
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0

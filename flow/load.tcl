@@ -174,3 +174,54 @@ proc remove_rebuffer_chains {} {
         repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering
     }
 }
+
+# The reset synchronizers' outputs reach their registers through the
+# fanout trees that repair_design builds, of sg13g2_buf_1 cells in eight
+# levels. After extraction the core reset missed recovery by 0.478 ns at
+# 68 endpoints (signoff_1), where the global-route estimate had shown
+# +1.309 ns; with the estimate's wire capacitance scaled by 1.37 (the
+# extraction's ratio on large nets, runs/droute_1.rst) the same tree reads
+# -0.06 ns, and with its buffers at sg13g2_buf_4 +3.04 ns (runs/droute_3.rst).
+# Every buffer of each tree below the synchronizer's output is therefore
+# made at least a buf_4. The caller legalizes.
+proc size_reset_trees {} {
+    set block [ord::get_db_block]
+    set resized 0
+    foreach sync {u_rst_core u_rst_tap} {
+        set flop [$block findInst $sync.stage2_reg]
+        if {$flop eq "NULL"} {
+            error "Reset synchronizer $sync.stage2_reg is missing"
+        }
+        set queue [list [[$flop findITerm Q] getNet]]
+        set seen  [dict create]
+        while {[llength $queue] > 0} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pass   [expr {[string match sg13g2_buf_* $master] || \
+                                  ([string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] ne "S")}]
+                if {!$pass} {
+                    continue
+                }
+                if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+                    replace_cell [$inst getName] sg13g2_buf_4
+                    incr resized
+                }
+                set output [$inst findITerm X]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    puts "Reset tree buffers made sg13g2_buf_4: $resized"
+}
