@@ -68,7 +68,7 @@ def candidates(width, height, step_x, step_y, offset_x=0.0, offset_y=0.0, select
     return region
 
 
-def place_region(layer, boxes_region, obstacles, spacing):
+def place(layer, boxes_region, obstacles, spacing):
     boxes_region.merged_semantics = False
     grown = boxes_region.sized(um(spacing), um(spacing), 2)
     grown.merged_semantics = False
@@ -76,11 +76,7 @@ def place_region(layer, boxes_region, obstacles, spacing):
     kept.merged_semantics = False
     kept = kept.sized(-um(spacing), -um(spacing), 2)
     top.shapes(layout.layer(layer, 22)).insert(kept)
-    return kept
-
-
-def place(layer, boxes_region, obstacles, spacing):
-    return place_region(layer, boxes_region, obstacles, spacing).count()
+    return kept.count()
 
 
 report = []
@@ -89,34 +85,91 @@ report = []
 # Metal1 to Metal5
 # ----------------------------------------------------------------------
 
-# 4 um squares 1 um apart, then 1 um squares 0.42 um apart in what is left.
-# With 2 um between all squares, groute_49 routed and filled read Metal2,
-# Metal3 and Metal5 at 26.89%, 31.54% and 33.15% against 35%; with these
-# steps 31.03%, 34.19% and 46.98% (runs/droute_1.rst, Section 7). Each keeps
-# 0.42 um from drawn metal and pins and 1 um from transistor markers. The
-# monitor's keep-out gets no fill below TopMetal1, and the SRAMs get none
-# below Metal5, since their own layout sets their density there.
+# Metal1, Metal4 and Metal5: 4 um squares 1 um apart, then 1 um squares
+# 0.42 um apart in what is left. Each keeps 0.42 um from drawn metal and
+# pins and 1 um from transistor markers. The monitor's keep-out gets no fill
+# below TopMetal1, and the SRAMs get none below Metal5, since their own
+# layout sets their density there.
 #
-# On Metal2 and Metal3, which stayed under 35% with one grid of 1 um
-# squares, three more grids of 1 um squares, shifted by half a step in x, y
-# and both, take the gaps that the first grid's alignment missed; each keeps
-# 0.42 um from all squares placed before it (M2Fil.b, M3Fil.b).
-metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+# Metal2 and Metal3 get region fill instead (region_fill below): squares
+# on a fixed grid left them at 31.03% and 34.19% against 35% on groute_49's
+# route, since the short wires of the router leave few gaps of 1.84 um in
+# both directions (runs/droute_1.rst, Section 7; runs/droute_3.rst).
+metals = [("Metal1", 8), ("Metal4", 50), ("Metal5", 67)]
 for name, layer in metals:
     drawn = shapes(layer, 0) + shapes(layer, 2)
     blocked = keepout + shapes(layer, 23) + transistor_marker.sized(um(0.58), um(0.58), 2)
     if layer != 67:
         blocked += macros
-    large = place_region(layer, candidates(4.0, 4.0, 5.0, 5.0), drawn + blocked, 0.42)
-    placed = large.count()
-    obstacles = drawn + blocked + large.sized(um(1.58), um(1.58), 2)
-    offsets = [(0.21, 0.21)]
-    if layer in (10, 30):
-        offsets += [(0.92, 0.21), (0.21, 0.92), (0.92, 0.92)]
-    for offset_x, offset_y in offsets:
-        small = place_region(layer, candidates(1.0, 1.0, 1.42, 1.42, offset_x, offset_y), obstacles, 0.42)
-        placed += small.count()
-        obstacles += small
+    placed = place(layer, candidates(4.0, 4.0, 5.0, 5.0), drawn + blocked, 0.42)
+    placed += place(layer, candidates(1.0, 1.0, 1.42, 1.42, 0.21, 0.21), drawn + blocked + shapes(layer, 22).sized(um(1.58), um(1.58), 2), 0.42)
+    report.append((name, placed))
+
+
+# Region fill: all the room that lies 0.42 um from drawn metal, pins,
+# macros, the keep-out and no-fill shapes, and 1 um from transistor
+# markers, cut by a grid of 4.56 um squares at 5 um steps (so that no
+# piece is over 5 um, MFil.a2, and pieces of neighbouring squares keep
+# 0.44 um), then opened by 1 um so that no part is narrower (MFil.a1). A
+# piece that still breaks the width, the 0.42 um fill spacing (MFil.b) or
+# the spacing to metal (MFil.c) is dropped. The die is worked in tiles of
+# 250 um, a whole number of grid steps, each read with 2 um of context.
+def region_fill(layer, tile_um=250.0, pitch=5.0, square=4.56, width=1.0, spacing=0.42):
+    output = top.shapes(layout.layer(layer, 22))
+    placed = 0
+    dropped = 0
+    columns = int(die.width() * dbu // tile_um) + 1
+    lines = int(die.height() * dbu // tile_um) + 1
+    half = um(width / 2 + 0.003)
+    for i in range(columns):
+        for j in range(lines):
+            tile = pya.Box(die.left + um(i * tile_um), die.bottom + um(j * tile_um),
+                           min(die.right, die.left + um((i + 1) * tile_um)),
+                           min(die.top, die.bottom + um((j + 1) * tile_um)))
+            if tile.width() <= 0 or tile.height() <= 0:
+                continue
+            context = tile.enlarged(um(2.0), um(2.0))
+            drawn = tile_shapes(layer, 0, context) + tile_shapes(layer, 2, context)
+            blocked = (keepout + macros + tile_shapes(layer, 23, context, False)
+                       + tile_shapes(26, 0, context, False).sized(um(0.58), um(0.58), 2)) & pya.Region(context)
+            grid = pya.Region()
+            for gx in range(int(tile.width() * dbu // pitch) + 1):
+                for gy in range(int(tile.height() * dbu // pitch) + 1):
+                    box = pya.Box(tile.left + um(gx * pitch), tile.bottom + um(gy * pitch),
+                                  tile.left + um(gx * pitch + square), tile.bottom + um(gy * pitch + square))
+                    if box.right <= tile.right and box.top <= tile.top:
+                        grid.insert(box)
+            pieces = grid - (drawn + blocked).sized(um(spacing), um(spacing), 2)
+            pieces = (pieces.sized(-half, -half, 2).sized(half, half, 2) & grid).merged()
+            for _ in range(4):
+                bad = (pieces.width_check(um(width)).edges() + pieces.space_check(um(spacing)).edges()
+                       + pieces.separation_check(drawn + blocked, um(spacing)).first_edges())
+                if bad.is_empty():
+                    break
+                drop = pieces.interacting(bad)
+                dropped += drop.count()
+                pieces -= drop
+            if not (pieces.width_check(um(width)).is_empty() and pieces.space_check(um(spacing)).is_empty()
+                    and pieces.separation_check(drawn + blocked, um(spacing)).is_empty()):
+                raise RuntimeError(f"region fill of layer {layer} breaks a rule in tile {tile}")
+            for piece in pieces.each():
+                if piece.bbox().width() > um(5.0) or piece.bbox().height() > um(5.0):
+                    raise RuntimeError(f"region fill piece over 5 um in layer {layer}: {piece.bbox()}")
+            output.insert(pieces)
+            placed += pieces.count()
+    return placed, dropped
+
+
+def tile_shapes(layer, datatype, box, skip_macros=True):
+    iterator = top.begin_shapes_rec_overlapping(layout.layer(layer, datatype), box)
+    if skip_macros:
+        iterator.unselect_cells("RM_IHPSG13*")
+    return pya.Region(iterator)
+
+
+for name, layer in [("Metal2", 10), ("Metal3", 30)]:
+    placed, dropped = region_fill(layer)
+    print(f"{name:10s} region fill: {dropped} pieces dropped by the rule checks")
     report.append((name, placed))
 
 # ----------------------------------------------------------------------

@@ -27,6 +27,11 @@ probe_clock   groute_52's route database, every register clock pin listed
               whose net is a clock-tree net that also feeds tree buffers
 groute_53     ``flow/cts.tcl`` and ``flow/groute.tcl`` with both changes
               below, on groute_49's spare-cell database
+fill_2        ``flow/fill.py`` with three more grids of 1 um squares on
+              Metal2 and Metal3, shifted by half a step, on final_1's
+              unfilled GDS
+fill_3        ``flow/fill.py`` with region fill on Metal2 and Metal3, on
+              the same GDS, then the kit's density deck (two threads)
 ============  ===========================================================
 
 2. Core reset recovery
@@ -88,3 +93,47 @@ removed), and the hold repair 14. The stage ended with no overflow at:
    sram_input_setup_slow    1.175
    sram_input_hold_slow     0.235
    sram_input_hold_fast     0.057
+
+5. Fill of Metal2 and Metal3 (fill_2, fill_3)
+=============================================
+
+With one grid of 1 um squares at 1.42 um steps after the 4 um squares,
+final_1's layout read 31.03% Metal2 and 34.19% Metal3 against 35%
+(``runs/droute_1.rst``, Section 7). fill_2 added three grids shifted by
+0.71 um in x, y and both: Metal2 went from 162,609 to 181,608 fill shapes
+and Metal3 from 102,887 to 119,150, about 0.5 points each, and the fill
+took 32 min 4 s instead of 21 min 34 s, so the change was not kept.
+
+Measured in windows of 200 um over standard cells (1000-1200 x 580-760,
+1800-2000 x 800-1000 and 200-400 x 200-370 um), the square fill covered
+7.9 to 11.5% on Metal2 and 1.1 to 7.9% on Metal3, and all the room that lies
+0.42 um from drawn metal and is at least 1 um wide came to 22.8 to 31.7%
+and 5.5 to 22.5%. The router's short Metal2 and Metal3 segments leave
+long gaps narrower than the 1.84 um that a square with its spacing needs
+in both directions.
+
+fill_3 therefore fills Metal2 and Metal3 by region (``region_fill`` in
+``flow/fill.py``): the free room, cut by a grid of 4.56 um squares at 5 um
+steps and opened by 1 um, with every piece dropped that still breaks
+MFil.a1, MFil.b or MFil.c (1,289 of Metal2's and 333 of Metal3's). It
+placed 72,124 and 51,363 pieces in 47 s for both layers, and the whole
+fill took 16 min 32 s. The kit's density deck then read:
+
+.. code-block:: text
+
+   Activ      Density % = 36.96%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 20.77%  [Min = 15.00%]
+   Metal1     Density % = 40.11%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 40.19%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 41.01%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 42.83%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 46.98%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 43.92%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+and its report held one item, TM2.c (review R13); the window rules of
+every layer passed. A KLayout script over the whole die found the
+Metal2 and Metal3 fill Manhattan, on the 5 nm grid, with no piece under
+1 um wide, closer than 0.42 um to another or over 5 um. The kit's other
+decks were not run on fill_3; the sign-off run's ``drc`` check judges the
+fill of the final layout.
