@@ -155,9 +155,11 @@ named in Section 2.
      - Listed as pending with its figure. A script confirms the GDS holds
        no TopMetal2 (``scripts/check_no_topmetal2.py``).
      - First full sign-off run with density
-     - Open: on the trial run signoff_1 TM2.c is not the only density
-       item; Metal2 and Metal3 also miss 35% (31.03% and 34.19% with the
-       committed fill, ``runs/droute_1.rst``, Section 7)
+     - Open: on the trial run signoff_1 TM2.c was not the only density
+       item; with region fill on Metal2 and Metal3 (R36) the kit's density
+       deck reports TM2.c alone on the same layout (fill_3,
+       ``runs/droute_3.rst``, Section 5); the full sign-off run on the
+       present flow is still to come
    * - R14
      - The 512x64 read path keeps about 0.9 ns at the slow corner, and
        about 900 macro inputs need 0.85 to 1.05 ns of hold.
@@ -397,6 +399,38 @@ named in Section 2.
        ``runs/droute_1.rst``)
      - Passes: constrained and exceptions pass, and the shift-mode hold
        misses are only the scan-input ones that func has too
+   * - R34
+     - The core reset reached its 987 registers through eight levels of
+       sg13g2_buf_1 that the design repair built, and its release missed
+       recovery by 0.478 ns at 68 registers after extraction, where the
+       estimate had shown +1.309 ns.
+     - High
+     - The route stage makes every buffer of both reset trees at least a
+       sg13g2_buf_4 (``size_reset_trees``, ``flow/load.tcl``).
+     - Probe on groute_52 with the estimate scaled to extraction, then
+       the route stage of groute_53 (``runs/droute_3.rst``, Section 2)
+     - Fix made; +3.826 ns on groute_53's estimate, not yet run to
+       sign-off
+   * - R35
+     - The tree builder left 36 flip-flops on branch nets that also feed
+       the next level's buffers, up to 599 um from the driver; one of them
+       read 206.98 ps of clock slew at the typical corner against 150.
+     - Medium
+     - The clock stage gives each such flip-flop a leaf buffer of the
+       tree's leaf size beside it (``flow/cts.tcl``).
+     - Clock stage of groute_53 (``runs/droute_3.rst``, Section 3)
+     - Fix made; not yet run to sign-off
+   * - R36
+     - Square fill on fixed grids left Metal2 and Metal3 under their 35%
+       minimum, since the routing leaves few gaps of 1.84 um in both
+       directions; shifted grids added about half a point.
+     - High
+     - Metal2 and Metal3 are filled by region, cut at 5 um and opened at
+       1 um (``flow/fill.py``).
+     - Kit density deck on final_1's layout refilled (fill_3,
+       ``runs/droute_3.rst``, Section 5)
+     - Passes on final_1's layout: 40.19% and 41.01%, TM2.c the only
+       density item
 
 2. Status
 =========
