@@ -114,17 +114,14 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/groute.md5
 $(BUILD)/droute.odb: $(BUILD)/groute.odb $(STAMPS)/droute.md5
 	$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
-$(BUILD)/droute.odb $(BUILD)/eco_slew.odb $(BUILD)/eco.odb $(BUILD)/final.odb: THREADS = $(ROUTE_THREADS)
+$(BUILD)/droute.odb $(BUILD)/eco.odb $(BUILD)/final.odb: THREADS = $(ROUTE_THREADS)
 $(BUILD)/views/tbaq_%.lib: THREADS = $(ROUTE_THREADS)
 
-# Slew and capacitance repair on the routed database, from the parasitics
-# that the detailed routing stage extracted, then hold repair from those
-# extracted after the first pass
-$(BUILD)/eco_slew.odb: $(BUILD)/droute.odb $(STAMPS)/eco.md5
-	$(call run,eco_slew,env ECO_PASS=slew $(OPENROAD) flow/eco.tcl)
-
-$(BUILD)/eco.odb: $(BUILD)/eco_slew.odb $(STAMPS)/eco.md5
-	$(call run,eco_hold,env ECO_PASS=hold $(OPENROAD) flow/eco.tcl)
+# Fanout, slew, capacitance and hold repair on the routed database, from
+# the parasitics that the detailed routing stage extracted, with one
+# detailed route of the changed nets
+$(BUILD)/eco.odb: $(BUILD)/droute.odb $(STAMPS)/eco.md5
+	$(call run,eco,env ECO_PASS=all $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

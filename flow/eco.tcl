@@ -1,27 +1,32 @@
 # ======================================================================
 # eco.tcl
-# Timing ECO on the routed database, in two passes
+# Timing ECO on the routed database
 # ======================================================================
 #
-# The last slew, capacitance and hold misses after detailed routing are
-# repaired with the routed wires of every other net kept. ECO_PASS names
-# the pass:
+# The last slew, capacitance, fanout and hold misses after detailed routing
+# are repaired with the routed wires of every other net kept. ECO_PASS
+# names the pass; the flow runs "all":
 #
-#   slew  from droute to eco_slew. Each net whose driver or load breaks its
-#         slew or capacitance limit gets a buffer: beside a macro input
-#         that breaks its own pin limit, driving those pins alone, and
-#         otherwise beside the driver, driving every load.
+#   slew  from droute to eco_slew. A driver over the fanout limit keeps its
+#         nearest loads and a buffer drives the rest. Each other net whose
+#         driver or load breaks its slew or capacitance limit gets a
+#         buffer: beside a macro input that breaks its own pin limit,
+#         driving those pins alone, and otherwise beside the driver,
+#         driving every load.
 #   hold  from eco_slew to eco. Each endpoint that misses hold at either
 #         corner gets delay cells in front of it, one at a time, until it
 #         meets hold with margin; a cell that would leave less than the
 #         setup margin is taken out again and the miss is reported.
+#   all   from droute to eco: both, in one session and one detailed route.
 #
 # Each pass reads the parasitics that the stage before it extracted and
 # wrote, since timing in the session that extracts differs from the written
-# file read back (groute_49's route). Hold is repaired on the parasitics
-# extracted after the slew buffers are routed: the nets that a pass makes
-# have no extracted parasitics in its session, and the faster edges of the
-# buffered nets change hold.
+# file read back (groute_49's route). In "all", hold is repaired after the
+# slew buffers went in, with no parasitics on the nets that they made: a
+# net without parasitics is faster than routed, which can only hide setup
+# and show more hold, so the hold repair errs towards more delay. The slew
+# pass's detailed route on groute_53's route ran for over half an hour, so
+# the flow routes once (runs/droute_3.rst).
 #
 # Every new cell takes the place of decap and fill cells in the row nearest
 # its target, so that no placed cell moves; the gap that is left is filled
@@ -38,7 +43,8 @@ set eco_pass $::env(ECO_PASS)
 switch -- $eco_pass {
     slew    { set eco_from droute;   set eco_to eco_slew }
     hold    { set eco_from eco_slew; set eco_to eco }
-    default { error "ECO_PASS must be slew or hold, not $eco_pass" }
+    all     { set eco_from droute;   set eco_to eco }
+    default { error "ECO_PASS must be slew, hold or all, not $eco_pass" }
 }
 
 load_stage $eco_from
@@ -307,10 +313,78 @@ proc violating_pins {} {
     return [lsort -unique $pins]
 }
 
-if {$eco_pass eq "slew"} {
+# Drivers over the fanout limit, from the timer's report
+proc fanout_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators -format end
+    set listing [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $listing "\n"] {
+        if {[regexp {^(\S+)\s+[0-9]+\s+[0-9]+\s+.*\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "ECO: unread line in the fanout report: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+if {$eco_pass in {slew all}} {
+
+# A driver over the fanout limit keeps its nearest loads, one fewer than
+# the limit, and a buffer at the centre of the others drives them. The
+# route stage's removal of rebuffer chains can hand a chain's loads to one
+# driver (wire26920 drove 13 on groute_53's route, runs/droute_3.rst).
+set split_nets [dict create]
+foreach name [fanout_violators] {
+    set driver [get_pins $name]
+    set net_name [get_full_name [get_nets -of_objects $driver]]
+    lassign [pin_location $driver] driver_x driver_y
+    set loads {}
+    foreach other [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $other direction] eq "input"} {
+            lassign [pin_location $other] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $other $x $y]
+        }
+    }
+    set keep [expr {$max_fanout - 1}]
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 end-$keep]
+    if {[llength $far] == 0 || [llength $far] > $max_fanout} {
+        error "ECO: $name drives [llength $loads] loads, which one buffer cannot split"
+    }
+    set sum_x 0
+    set sum_y 0
+    set far_pins {}
+    foreach load $far {
+        lassign $load distance pin x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend far_pins $pin
+    }
+    # The buffer stands by the load nearest the loads' centre, since the
+    # centre itself can fall on a macro
+    set centre_x [expr {$sum_x / [llength $far]}]
+    set centre_y [expr {$sum_y / [llength $far]}]
+    set target {}
+    foreach load $far {
+        lassign $load distance pin x y
+        set miss [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$target eq {} || $miss < [lindex $target 0]} {
+            set target [list $miss $x $y]
+        }
+    }
+    set buffer_name eco_buf_[incr eco_count]
+    set inst [insert_cell $net_name $far_pins sg13g2_buf_8 $buffer_name]
+    set where [place_in_spacers $inst [lindex $target 1] [lindex $target 2]]
+    touch $net_name
+    touch ${buffer_name}_net
+    dict set split_nets $net_name 1
+    puts "ECO buffer $buffer_name (sg13g2_buf_8) on $net_name for [llength $far] of [llength $loads] loads over the fanout limit at $where"
+}
 
 # Violations are grouped before any cell goes in: one buffer for each net,
-# and one for the violating pins of each macro on a net
+# and one for the violating pins of each macro on a net. Nets that were
+# split above have their loads shared already.
 set groups [dict create]
 foreach name [violating_pins] {
     set pin [get_pins $name]
@@ -319,6 +393,8 @@ foreach name [violating_pins] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
         dict lappend groups [list $net_name [$inst getName]] $pin
+    } elseif {[dict exists $split_nets $net_name]} {
+        puts "ECO: $name is on $net_name, whose loads were split for fanout"
     } else {
         dict set groups [list $net_name {}] {}
     }
@@ -393,7 +469,7 @@ proc worst_slack_at {name delay} {
     return $worst
 }
 
-if {$eco_pass eq "hold"} {
+if {$eco_pass in {hold all}} {
 
 foreach name [hold_misses] {
     set pin [get_pins $name]
@@ -515,7 +591,13 @@ dict for {net_name flag} $touched_nets {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $report_dir/${eco_to}_congestion.rpt
+# The incremental router stopped with GRT-0232 on groute_53's route, whose
+# detailed wires fill gcells past the global router's adjusted capacity,
+# while three nets alone routed in seconds (runs/droute_3.rst). The changed
+# nets' guides may therefore overflow; the detailed router resolves them
+# against the real wires, and its violation report is the judge.
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 detailed_route \
