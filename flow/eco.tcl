@@ -494,7 +494,16 @@ foreach name [hold_misses] {
             puts [format "ECO: a delay cell at %s would leave setup slack %.3f ns, so none is added" $name $after_setup]
             break
         }
-        set where [place_in_spacers $inst $x $y]
+        # Delay cells crowd at macro inputs, where the spacer room within
+        # the search distance can run out (groute_53's clean-clone route
+        # stopped at its 19th delay cell); the miss is then reported and
+        # left to sign-off's hold check
+        if {[catch {place_in_spacers $inst $x $y} where]} {
+            remove_cell $inst $net_name
+            incr hold_count -1
+            puts "ECO: no room for another delay cell at $name ($where)"
+            break
+        }
         touch $net_name
         touch ${buffer_name}_net
         puts [format "ECO delay %s on %s at %s: hold %.3f ns before, setup %.3f ns after" \

@@ -62,6 +62,30 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Static IR drop | 1.6% at the workload's power | not measured: the workload failed on signoff_1's final netlist (R31) | |
 | DRC, LVS, antennas, density | clean on the filled GDS | signoff_1: the DRC deck finds only density items (Metal2, Metal3 and Metal5 at 26.89%, 31.54% and 33.15% against 35%, 7 windows of 800 um, and TM2.c, R13), Activ, GatPoly and Metal1 pass at 36.96%, 20.77% and 38.86%; LVS finds the one short; 59 nets over their antenna ratio. The committed fill gives 31.03%, 34.19% and 46.98% on the same layout, with one Metal2 window short (density deck alone) | `runs/droute_1.rst` |
 
+## RTL freeze
+
+RTL freeze is declared at commit 465c3bc ("Gather BIST read data per
+region and register each buffer half's read word", 23 December 2026), the
+last commit that changed `rtl/`. The routes of this session called for no
+RTL change: the setup and recovery misses of the trial run came from
+unbuffered long nets and the reset tree's buffers, which the flow now
+handles (review R32, R34). On that RTL the flow's floorplan report
+(`build/flow/reports/floorplan.txt`, clean-clone run of 24 December 2026)
+reads:
+
+| Figure | Value |
+|---|---|
+| Standard-cell area after scan replacement | 987,572 um² |
+| Spare-cell allowance | 13,000 um² |
+| Macros, halos of 10 um, keep-out | 1,738,407 + 260,334 + 25,600 um² |
+| Cells and spares divided by 0.53 | 1,887,873 um² |
+| Core | 2,509.44 x 1,561.14 um (3,917,587 um²) |
+| Die | 2,519.04 x 1,576.26 um, 1.598:1 |
+| Starting utilization of the free core | 52.85% |
+
+After freeze an RTL change needs a reason from a report, a review row or a
+failing test. CI runs coverage among its sign-off groups (`make ci`).
+
 ## Known misses
 
 - One mutant survives the bench: the BIST's next-macro condition stuck at 1
@@ -74,8 +98,6 @@ figures, with the run that produced each. Runs are described in `runs/`.
 - No bench run forces a regional BIST read-data register, so the rule that
   a fault there is never charged to another region's macro rests on the
   RTL as read (review R24).
-- RTL freeze has not been declared, since no final netlist has passed
-  the gate-level bench yet.
 - The hand-off views (`make views`) and `make signoff` have never run.
   The IR and power checks have no figure yet, since the only final
   netlist failed the workload (R31). The IR sources in
