@@ -19,8 +19,8 @@ database (the one that groute_52 started from), four threads.
 Run           What
 ============  ===========================================================
 probe_reset   groute_52's route database, the core reset tree traced from
-              ``u_rst_core``'s output, timing on the global-route estimate, then again with the
-              per-unit capacitance of Metal2 to Metal5 scaled by 1.37 and
+              ``u_rst_core``'s output, timing on the global-route
+              estimate, then again with the per-unit capacitance of Metal2 to Metal5 scaled by 1.37 and
               the resistance by 1.12, then with every sg13g2_buf_1 and
               sg13g2_buf_2 of the trees made sg13g2_buf_4
 probe_clock   groute_52's route database, every register clock pin listed
@@ -32,6 +32,14 @@ fill_2        ``flow/fill.py`` with three more grids of 1 um squares on
               unfilled GDS
 fill_3        ``flow/fill.py`` with region fill on Metal2 and Metal3, on
               the same GDS, then the kit's density deck (two threads)
+droute_3      ``flow/droute.tcl`` on groute_53, eight threads, 64 router
+              iterations, then extraction; a copy stopped at 8 iterations
+              gave the same counts to its end
+eco_2         ``flow/eco.tcl``, slew pass, on droute_3, seven threads
+signoff_3     ``make signoff`` in a clean clone (commit "Split fanout in the
+              ECO, let its global route pass congestion, route once", then
+              again at "Report a hold delay cell without room instead of
+              stopping the ECO; declare RTL freeze")
 ============  ===========================================================
 
 2. Core reset recovery
@@ -137,3 +145,125 @@ Metal2 and Metal3 fill Manhattan, on the 5 nm grid, with no piece under
 1 um wide, closer than 0.42 um to another or over 5 um. The kit's other
 decks were not run on fill_3; the sign-off run's ``drc`` check judges the
 fill of the final layout.
+
+6. Detailed route of groute_53 (droute_3)
+=========================================
+
+The route took 59 min 56 s beside other runs (15 to 17 threads on 15
+cores). The violation count went 33,148, 13,797, 12,398, 1,023, 214, 111,
+49 and 13 over the first eight iterations, 9 at the tenth and 3 from the
+38th to the 64th. groute_52's route (droute_2) had stood at 69 from the
+eighth iteration, with iterations of about 20 minutes on one thread;
+groute_53's slowest iteration took 6 min 37 s. The three left are shorts
+of signal wires with the VDD strap of the SRAM grid on Metal5 along a
+macro's north edge:
+
+.. code-block:: text
+
+   Short  VDD _12415_  (1910.50, 734.92) - (1910.70, 737.12)  Metal5
+   Short  VDD _26128_  (277.06, 160.36) - (277.26, 162.56)    Metal5
+   Short  VDD _26136_  (874.02, 160.36) - (874.22, 162.56)    Metal5
+
+_26128_ and _26136_ are select lines of the FFT row, each a sg13g2_nand2_2
+driving three o21ai gates along the 1.5 mm channel just north of the FFT
+macros; _12415_ runs 400 um north from the east strip's power logic.
+groute_49's route had the same kind of short (_26132_, droute_1). The
+ECO stage routes these nets again.
+
+The flow's extraction, read from the written SPEF:
+
+.. code-block:: text
+
+   wns_slow                 -2.117
+   tns_slow                 -105.317
+   hold_slow                0.104
+   hold_fast                -0.041
+   sram_read_slow           1.375
+   sram_input_setup_slow    0.087
+   sram_input_hold_slow     0.104
+   sram_input_hold_fast     -0.029
+
+The worst setup path starts at ``u_gather_buf_1.gathered[55]_reg``, whose
+sg13g2_sdfrbpq_1 drives 0.521 pF of wire at 3.276 ns of slew. The report
+lists 56 slew, 2 fanout and 20 capacitance violations at the slow corner;
+the fanout ones are ``wire26920/X`` (13 loads) and ``_86594_/Y`` (9),
+left by the route stage's removal of rebuffer chains. The worst recovery
+path reads +3.105 ns.
+
+7. ECO on droute_3 (eco_2)
+==========================
+
+The first slew pass on droute_3 stopped after its incremental global
+route with GRT-0232 (congestion too high), as did the same pass on the
+copy stopped at eight iterations, each after more than 20 minutes in the
+router's maze passes. Three of the violating nets alone, wires destroyed,
+routed again in under a second on the same database, so the incremental
+router stops on the overflow that the detailed wires' usage leaves in the
+gcells, not on the changed nets. ``flow/eco.tcl`` now gives that call
+``-allow_congestion`` and 30 congestion iterations, and splits drivers
+over the fanout limit.
+
+eco_2 then inserted 38 buffers (two of them for fanout: 2 of 9 loads of
+``_41410_`` and 6 of 13 of ``net26920``) and 65 antenna diodes and routed
+136 nets again. The router warned of congestion (GRT-0115); the
+detailed route went 3,585, 394, 369 and 111 over the first four
+iterations, 27 at the 22nd, 5 from the 41st and 4 at the end, and took
+41 min 1 s. Four shorts were left, three of them with the VSS strap of
+the SRAM grid on Metal5 along a buffer macro's edge at y = 780 um and the
+fourth ``_26128_``'s short with VDD again. Extracted and read back:
+
+.. code-block:: text
+
+   wns_slow                 -1.702
+   tns_slow                 -56.835
+   hold_slow                0.104
+   hold_fast                -0.089
+   sram_input_setup_slow    0.197
+   sram_input_hold_fast     -0.089
+
+with 61 slew and 13 capacitance pins over and none over the fanout limit.
+The worst path now starts at ``u_gather_buf_1.gathered[31]_reg``, whose
+net the ECO's routing lengthened to 0.496 pF; it had not been over its
+limit before the pass. The ECO's rerouting of the changed nets and their
+neighbours thus makes new long nets as fast as it buffers the old ones,
+and a pass on the routed database does not close the gather registers'
+nets. Those nets run from the BIST gather registers beside the buffer
+macros to the diagnosis logic, about 1 mm, and are driven by
+sg13g2_sdfrbpq_1 flops. Their cause lies before detailed routing: the
+route stage repairs on estimated capacitance with 30% margin, and
+detours in detailed routing exceed that. A limit on wire length in the
+route stage's design repair (``repair_design -max_wire_length``) would
+buffer them whatever their estimate; a run of the route stage with 700 um
+was started and stopped before it reached the repair, so the change is
+not judged.
+
+8. Clean-clone sign-off run (signoff_3)
+=======================================
+
+``make signoff`` in a clean clone rebuilt synthesis through the route
+stage with four threads in 29 min 14 s (groute_53's figures to the last
+digit) and detailed routing with eight in 51 min 27 s: the violation
+count went 33,068, 13,822, 12,777 and 1,064 over the first four
+iterations, 15 at the tenth, 2 from the 40th, and left the same two Metal5
+shorts with VDD as droute_3 (``_26128_`` and ``_26136_``). The flow's
+extraction read:
+
+.. code-block:: text
+
+   wns_slow                 -2.047
+   tns_slow                 -98.525
+   hold_slow                0.084
+   hold_fast                -0.045
+   sram_input_setup_slow    0.122
+   sram_input_hold_fast     -0.036
+
+Its ECO stage (slew and hold in one session) stopped at its 19th delay
+cell, which found no spacer room within 60 um of
+``u_buffer.buf_5.u_macro/A_ADDR[5]``. The ECO now reports such a miss
+and goes on; run again, it placed 36 buffers, 57 delay cells and 63
+diodes, left that pin at -0.037 ns of hold, and began routing 241 nets.
+That route had not ended when this record was written, and the final
+database, the GDS, the views and the sign-off run had not been reached,
+so no sign-off report of the present flow exists; the figures of
+``signoff/pending`` remain those of signoff_1 where no later run
+replaced them.

@@ -85,6 +85,10 @@ signoff_1 (droute_1)       sign-off, trial   -3.943              -2.133         
 groute_51 (no cts fix)     groute            -0.281    -5.861    -0.025    0                      not recorded
 groute_52                  groute            -0.059    -0.084    +0.048    0                      not recorded
 droute_2 (stopped)         droute                                          0           69         not recorded
+groute_53                  groute            -0.078    -0.165    +0.057    0                      not recorded
+droute_3 (on groute_53)    droute            -2.117    -105.317  -0.041    0           3          not recorded
+eco_2 (on droute_3)        eco, slew pass    -1.702    -56.835   -0.089    0           4          not recorded
+signoff_3 (stopped)        droute, clean     -2.047    -98.525   -0.045    0           2          not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -110,7 +114,13 @@ groute_49's clock-tree database through the route stage with the repair
 margin of 30%; groute_52 is the clock stage with the fixed SRAM clock
 sources and the route stage with that margin, both from groute_49's
 spare-cell database. droute_2 is groute_52's detailed route, stopped at the tenth iteration
-with the count in its DRC column. These are described in ``droute_1.rst``.
+with the count in its DRC column. These are described in ``droute_1.rst``. groute_53 is the route
+stage with the reset-tree sizing and the clock stage with leaf buffers for
+upper-level sinks; droute_3 and eco_2 follow it, with the flow's
+extraction in the timing columns and the router's count in the DRC
+column; signoff_3's row is the detailed route of the clean-clone run,
+whose ECO route had not ended when the record was written. These are
+described in ``droute_3.rst``.
 
 2. Records
 ==========

@@ -10,26 +10,27 @@ is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
 **The block is not signed off.** It has been taken through placement,
-scan stitching, spare-cell placement, the clock tree, a global route
-without overflow (groute_49, `runs/groute_36.rst`) and, for the first
-time, detailed routing, fill and a trial sign-off run (droute_1 and
-signoff_1, `runs/droute_1.rst`). That run, on the routed block without the
-ECO stage, found four causes, each now changed in the flow or constraints:
-the clock stage fed two SRAMs from a gated clock tree, so the gate-level
-bench failed on the final netlist (review R31); the route stage repaired
-slew and capacitance on an estimate about a third low for long nets, which
-left 287 slew and 122 capacitance pins over and 308 setup misses (R32);
-the detailed route broke antenna ratios on 59 nets; and in scan shift the
-D-input checks that scan enable deselects read as hold misses (R33). Its
-DRC deck found only density misses; with closer fill squares Metal2 and
-Metal3 still read 31.03% and 34.19% against 35%. The flow with these
-changes reached the end of the route stage without overflow at -0.059 ns
-setup and +0.048 ns hold on the estimate (groute_52), but its detailed
-route was stopped after ten iterations with 69 violations left, the last
-two iterations running about 20 minutes each on one thread (droute_2,
-Section 10 of `runs/droute_1.rst`), so the ECO stage, a final database, `make signoff`
-from a clean checkout, the hand-off views and RTL freeze are still to
-come. Every open item stands in `signoff/pending` or in the table below.
+scan stitching, spare-cell placement, the clock tree, global and detailed
+routing, fill and a trial sign-off run on an earlier route (droute_1 and
+signoff_1, `runs/droute_1.rst`), whose causes were then changed in the
+flow: SRAM clocks from a gated tree (review R31), slew repair on a low
+estimate (R32), scan-shift constraints (R33), the core reset tree's weak
+buffers (R34), registers on upper clock-tree levels (R35) and square fill
+that left Metal2 and Metal3 under 35% (R36; region fill reads 40.19% and
+41.01% and leaves TM2.c as the only density item on the same layout).
+With these changes the flow routes cleanly at global route and to two or
+three Metal5 shorts with SRAM supply straps in detailed routing
+(droute_3, and the clean-clone run signoff_3, `runs/droute_3.rst`), but
+the extracted setup is -2.05 ns: long nets from the BIST gather registers
+come out of detailed routing over their capacitance limit, and the ECO on
+the routed database (eco_2) buffers them while its rerouting lengthens
+others (-1.70 ns after it). The next change is a wire-length limit in
+the route stage's repair, which has not been run. `make signoff` from a
+clean checkout (signoff_3) rebuilt through detailed routing; its ECO
+stage first stopped for want of room for a hold delay cell (now reported
+and passed over) and, run again, had not ended its route when this was
+written, so no final database, GDS, views or sign-off report of the
+present flow exists yet. RTL freeze is declared below. Every open item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
 
@@ -46,10 +47,10 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −1.226 ns at the end of groute_49's route stage (estimate); −3.061 ns (TNS −162.8) in the flow's extraction of droute_1; −3.943 ns with 308 of 20,112 endpoints missing at sign-off on droute_1 without the ECO (signoff_1), behind slew misses (R32) | `runs/groute_36.rst`, `runs/droute_1.rst` |
-| Hold, both corners | ≥ 0 | −0.225 ns slow, −0.384 ns fast at the end of groute_49's route stage; −0.350 ns fast in func (10 endpoints) at sign-off on droute_1 without the ECO, and −2.133 ns in shift at D inputs before the shift constraints changed; with the present constraints the shift misses are the same scan-input ones (signoff_2, R33) | `runs/groute_36.rst`, `runs/droute_1.rst` |
-| Routing | no overflow, no DRC | no global-route overflow (groute_49); droute_1 ended after 64 iterations with one Metal5 short of a signal net with a VDD strap, which sign-off's routing and LVS checks report | `runs/droute_1.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | 287 slew and 122 capacitance pins over at the slow corner, worst 5.931 ns against 2.507 and 627.5 fF against 300 (signoff_1) | `runs/droute_1.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −1.226 ns at the end of groute_49's route stage (estimate); −3.061 ns (TNS −162.8) in the flow's extraction of droute_1; −3.943 ns with 308 of 20,112 endpoints missing at sign-off on droute_1 without the ECO (signoff_1), behind slew misses (R32); on the present flow −2.047 ns (TNS −98.5) in the flow's extraction of the clean-clone route (signoff_3) and −1.702 ns after the ECO's slew pass on droute_3 (eco_2) | `runs/groute_36.rst`, `runs/droute_1.rst`, `runs/droute_3.rst` |
+| Hold, both corners | ≥ 0 | −0.225 ns slow, −0.384 ns fast at the end of groute_49's route stage; −0.350 ns fast in func (10 endpoints) at sign-off on droute_1 without the ECO, and −2.133 ns in shift at D inputs before the shift constraints changed; with the present constraints the shift misses are the same scan-input ones (signoff_2, R33); on the present flow −0.045 ns fast after detailed routing (signoff_3, flow extraction) | `runs/groute_36.rst`, `runs/droute_1.rst`, `runs/droute_3.rst` |
+| Routing | no overflow, no DRC | no global-route overflow (groute_49); droute_1 ended after 64 iterations with one Metal5 short of a signal net with a VDD strap, which sign-off's routing and LVS checks report; the present flow's detailed route leaves two Metal5 shorts with an SRAM VDD strap (signoff_3), and the ECO's route on droute_3 four with supply straps (eco_2) | `runs/droute_1.rst`, `runs/droute_3.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | 287 slew and 122 capacitance pins over at the slow corner, worst 5.931 ns against 2.507 and 627.5 fF against 300 (signoff_1); after the ECO's slew pass on droute_3, 61 slew and 13 capacitance pins over in the flow's extraction (eco_2) | `runs/droute_1.rst`, `runs/droute_3.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,826 cells with ties on the current RTL (44,169 logic cells on the earlier RTL) | `build/flow/reports/synth_stat.txt`, `runs/synth_cells.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
@@ -60,7 +61,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Gate-level bench | every run on both netlists | all 11 runs pass on the synthesized netlist; on signoff_1's final netlist only `mbist_diag` passes, because two SRAMs were clocked from a gated tree (R31, since changed) | `runs/droute_1.rst` |
 | Memory BIST | passes on the final netlist | `mbist_diag` passes on signoff_1's final netlist and prints every macro's result lines; `mbist` fails there in its data check after the BIST (R31) | `runs/droute_1.rst`, `runs/gatesim_1.rst` |
 | Static IR drop | 1.6% at the workload's power | not measured: the workload failed on signoff_1's final netlist (R31) | |
-| DRC, LVS, antennas, density | clean on the filled GDS | signoff_1: the DRC deck finds only density items (Metal2, Metal3 and Metal5 at 26.89%, 31.54% and 33.15% against 35%, 7 windows of 800 um, and TM2.c, R13), Activ, GatPoly and Metal1 pass at 36.96%, 20.77% and 38.86%; LVS finds the one short; 59 nets over their antenna ratio. The committed fill gives 31.03%, 34.19% and 46.98% on the same layout, with one Metal2 window short (density deck alone) | `runs/droute_1.rst` |
+| DRC, LVS, antennas, density | clean on the filled GDS | signoff_1: the DRC deck finds only density items (Metal2, Metal3 and Metal5 at 26.89%, 31.54% and 33.15% against 35%, 7 windows of 800 um, and TM2.c, R13), Activ, GatPoly and Metal1 pass at 36.96%, 20.77% and 38.86%; LVS finds the one short; 59 nets over their antenna ratio. The committed fill gives 31.03%, 34.19% and 46.98% on the same layout, with one Metal2 window short (density deck alone); with region fill on Metal2 and Metal3 the density deck reads 40.19% and 41.01% on the same layout and reports TM2.c alone (fill_3) | `runs/droute_1.rst`, `runs/droute_3.rst` |
 
 ## RTL freeze
 
@@ -103,9 +104,15 @@ failing test. CI runs coverage among its sign-off groups (`make ci`).
   netlist failed the workload (R31). The IR sources in
   `signoff/tbaq.toml` are the supply pins' centres as the grid stage
   places them on this die.
-- The core reset's release misses recovery at 68 registers by up to
-  0.478 ns, and one clock pin's slew is 206.98 ps against 150 ps at the
-  typical corner (signoff_1); neither has a change yet.
+- The core reset's release missed recovery at 68 registers by up to
+  0.478 ns, and one clock pin's slew was 206.98 ps against 150 ps at the
+  typical corner (signoff_1). The flow now sizes the reset trees (R34,
+  +3.105 ns in droute_3's extraction) and buffers registers on upper
+  clock-tree levels (R35); sign-off has not judged either yet.
+- The ECO on the routed database does not close the long nets: its
+  rerouting lengthens other gather-register nets past their limits
+  (eco_2, `runs/droute_3.rst`, Section 7), and one SRAM address pin of
+  the clean-clone run found no room for a hold delay cell within 60 um.
 - The flow's own timing after extraction was first read in the session
   that extracted, which gave +1.299 ns of setup where the written SPEF
   gives -3.061 ns; the flow now reads its SPEF back before it reports
@@ -168,9 +175,9 @@ about 27 minutes on this machine on 24 December 2026 (26 min 58 s at
 commit "State the session's end point in the README and review table",
 beside a flow run), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
-`make droute` the detailed route with its extraction, `make eco` the two
-ECO passes on the routed database (slew and capacitance, then hold, with
-antenna diodes in both), and `make signoff` rebuilds to the filled GDS,
+`make droute` the detailed route with its extraction, `make eco` the ECO on
+the routed database (fanout, slew and capacitance buffers, hold delay
+cells and antenna diodes, with one detailed route), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2). `make fourstate` and `make scan-sim`
