@@ -170,7 +170,8 @@ macros; _12415_ runs 400 um north from the east strip's power logic.
 groute_49's route had the same kind of short (_26132_, droute_1). The
 ECO stage routes these nets again.
 
-The flow's extraction, read from the written SPEF:
+``runs/droute_3.png`` is the routed layout, drawn by ``flow/image.py`` from
+droute_3's DEF. The flow's extraction, read from the written SPEF:
 
 .. code-block:: text
 

@@ -38,6 +38,8 @@ present flow exists yet. RTL freeze is declared below. Every open item stands in
 
 ![Layout of droute_1, groute_49 after detailed routing, as signoff_1 judged it](runs/droute_1.png)
 
+![Layout of droute_3, groute_53 after detailed routing (flow/image.py on its DEF)](runs/droute_3.png)
+
 ## Targets and results
 
 The next table gives the specification's targets against the measured
