@@ -263,8 +263,25 @@ cell, which found no spacer room within 60 um of
 ``u_buffer.buf_5.u_macro/A_ADDR[5]``. The ECO now reports such a miss
 and goes on; run again, it placed 36 buffers, 57 delay cells and 63
 diodes, left that pin at -0.037 ns of hold, and began routing 241 nets.
-That route had not ended when this record was written, and the final
-database, the GDS, the views and the sign-off run had not been reached,
-so no sign-off report of the present flow exists; the figures of
-``signoff/pending`` remain those of signoff_1 where no later run
-replaced them.
+Its detailed route took 31 min 38 s (at lowered priority beside the
+CI run for its last part), went 3,724, 474, 393 and 95 over the first
+four iterations, 4 from the 40th, and left four shorts with the SRAM
+grid's supply straps on Metal5 (``_26132_``, ``_26136_``, ``_14020_`` and
+``buf_gather_1[28]``). The flow's extraction after the ECO read:
+
+.. code-block:: text
+
+   wns_slow                 -3.189
+   tns_slow                 -188.850
+   hold_slow                0.124
+   hold_fast                -0.044
+   sram_input_setup_slow    0.176
+   sram_input_hold_fast     -0.044
+
+Setup is worse than before the ECO (-2.047 ns): the worst path starts at
+``u_gather_buf_1.gathered[31]_reg``, whose net the ECO's rerouting took to
+0.683 pF at 4.276 ns of slew, as in eco_2. The run was stopped in its final stage to leave the machine to the CI
+run before the session's end, so the final database, the GDS, the views
+and the sign-off run were not reached, and no sign-off report of the
+present flow exists; the figures of ``signoff/pending`` remain those of
+signoff_1 where no later run replaced them.

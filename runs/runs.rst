@@ -89,6 +89,7 @@ groute_53                  groute            -0.078    -0.165    +0.057    0    
 droute_3 (on groute_53)    droute            -2.117    -105.317  -0.041    0           3          not recorded
 eco_2 (on droute_3)        eco, slew pass    -1.702    -56.835   -0.089    0           4          not recorded
 signoff_3 (stopped)        droute, clean     -2.047    -98.525   -0.045    0           2          not recorded
+signoff_3 ECO (stopped)    eco, clean        -3.189    -188.850  -0.044    0           4          not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -118,8 +119,8 @@ with the count in its DRC column. These are described in ``droute_1.rst``. grout
 stage with the reset-tree sizing and the clock stage with leaf buffers for
 upper-level sinks; droute_3 and eco_2 follow it, with the flow's
 extraction in the timing columns and the router's count in the DRC
-column; signoff_3's row is the detailed route of the clean-clone run,
-whose ECO route had not ended when the record was written. These are
+column; signoff_3's rows are the detailed route and the ECO of the clean-clone
+run, which ended before its final stage. These are
 described in ``droute_3.rst``.
 
 2. Records

@@ -28,8 +28,9 @@ others (-1.70 ns after it). The next change is a wire-length limit in
 the route stage's repair, which has not been run. `make signoff` from a
 clean checkout (signoff_3) rebuilt through detailed routing; its ECO
 stage first stopped for want of room for a hold delay cell (now reported
-and passed over) and, run again, had not ended its route when this was
-written, so no final database, GDS, views or sign-off report of the
+and passed over); run again it routed to four Metal5 shorts at -3.189 ns
+setup, worse than before it, and the run was stopped in its final
+stage before the session's end, so no final database, GDS, views or sign-off report of the
 present flow exists yet. RTL freeze is declared below. Every open item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
