@@ -174,9 +174,8 @@ simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
-about 27 minutes on this machine on 24 December 2026 (26 min 58 s at
-commit "State the session's end point in the README and review table",
-beside a flow run), 20 of them in the mutant check. `make place` builds the
+about 28 minutes on this machine on 24 December 2026 (28 min 2 s at
+commit "Add the layout picture of droute_3", beside a flow run), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
