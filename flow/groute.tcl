@@ -9,6 +9,7 @@ load_stage cts
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/tbaq_func.sdc
 routing_setup
+hold_back_pin_edges
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
@@ -63,10 +64,11 @@ if {$congested} {
 set back_blockages [block_back_channels]
 set_max_fanout $max_fanout [current_design]
 
-# The global-route estimate put the wire capacitance of nets over 50 fF
-# about a third below the extraction of the routed block, and the slow
-# sign-off corner adds 12%; the repair keeps that much margin on slew and
-# capacitance (runs/droute_1.rst, Section 3)
+# With the fitted per-layer capacitance of flow/rc.tcl, droute_3's
+# extraction lies a median 4 to 9% and, for one net in ten, 18 to 21% over
+# the estimate of the same wires, and the slow sign-off corner adds 12%;
+# the repair keeps 30% margin on slew and capacitance (runs/droute_4.rst,
+# Section 2)
 set repair_margin 30
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
@@ -104,6 +106,34 @@ global_route -end_incremental -congestion_report_file $report_dir/groute_congest
 open_back_channels $back_blockages
 
 # Repeaters and hold buffers of the repair get their diodes too
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------
+# Second repair round on the routes of the first round's cells
+# ----------------------------------------------------------------------
+
+# The repairs place their cells outside the router's incremental mode, so
+# they judge new nets on the placement estimate. Routed afterwards, past the
+# cells that legalization moved, some of those nets and their neighbours
+# came out long: on groute_54 the stage ended at -1.193 ns where the setup
+# repair had left +0.051 ns, behind a sg13g2_nand2b_1 driving 0.311 pF at
+# 2.88 ns of slew. A second round repairs on the routed nets.
+set_case_analysis 0 [get_ports scan_en]
+report_stage groute_round1
+unset_case_analysis [get_ports scan_en]
+set back_blockages [block_back_channels]
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+remove_rebuffer_chains
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_round2.rpt
+open_back_channels $back_blockages
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 estimate_parasitics -global_routing

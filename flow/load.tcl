@@ -225,3 +225,54 @@ proc size_reset_trees {} {
     }
     puts "Reset tree buffers made sg13g2_buf_4: $resized"
 }
+
+# Every short that the detailed router left on groute_49's and groute_53's
+# routes is a Metal5 jog across the SRAM grid's strap nearest a macro's pin
+# edge, by a net that the router had put on a Metal5 track over the macro
+# beside the crowded pin edge (runs/droute_3.rst). The global router is
+# therefore given less Metal5 in a band along each pin edge, from
+# pin_edge_band(outside) into the channel to pin_edge_band(inside) over the
+# macro, which takes in that strap, and less of the lower layers on the
+# channel side. The router's region adjustment underflows on gcells that
+# have no capacity (GRT-0114, which turned Metal2 to Metal4 over the macros
+# into 93 million tracks on groute_55), so Metal2 to Metal4 are held back only
+# outside the macro. The SRAMs' signal pins all lie on the bottom edge of
+# their abstract, which is the top edge once flipped (MX).
+proc hold_back_pin_edges {} {
+    global pin_edge_band pin_edge_adjustment
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set core_y0 [expr {double([$core yMin]) / $dbu}]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {double([$box xMin]) / $dbu}]
+        set x1 [expr {double([$box xMax]) / $dbu}]
+        set outside [dict get $pin_edge_band outside]
+        set inside  [dict get $pin_edge_band inside]
+        if {[$inst getOrient] eq "MX"} {
+            set edge [expr {double([$box yMax]) / $dbu}]
+            set over    [list $x0 [expr {$edge - $inside}] $x1 $edge]
+            set channel [list $x0 $edge $x1 [expr {min($core_y1, $edge + $outside)}]]
+        } else {
+            set edge [expr {double([$box yMin]) / $dbu}]
+            set over    [list $x0 $edge $x1 [expr {$edge + $inside}]]
+            set channel [list $x0 [expr {max($core_y0, $edge - $outside)}] $x1 $edge]
+        }
+        foreach {layer adjustment} $pin_edge_adjustment {
+            if {[lindex $channel 3] > [lindex $channel 1]} {
+                set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
+            }
+            if {$layer eq "Metal5"} {
+                set_global_routing_region_adjustment $over -layer $layer -adjustment $adjustment
+            }
+        }
+        incr count
+    }
+    puts "Pin-edge bands held back: $count"
+}

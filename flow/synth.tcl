@@ -77,7 +77,24 @@ log "Units kept until mapping: [llength $units]"
 # Generic synthesis and mapping
 # ----------------------------------------------------------------------
 
-synth -top $design -flatten
+# The coarse step of synth runs as its own list, with one change: memory
+# inference does not widen ports. With widening, Yosys joined pairs of
+# words of arrays such as u_alloc.ring and u_buffer.half_din into one
+# memory word, so that the mapped registers were named after the wider word
+# (u_alloc.ring[0][16]_reg held the RTL's ring[1][0], and ring[1][0]_reg
+# its ring[2][0]). Register names that mean another bit made the sign-off
+# rtl check pair the wrong registers: 279 registers' next states and 73
+# macro inputs read as different from the RTL (signoff_4,
+# runs/droute_4.rst, Section 6). The commands are those of synth's coarse
+# label in Yosys 0.69 without -lut, -booth or -noshare.
+synth -top $design -flatten -run begin:coarse
+foreach command {
+    proc check flatten opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt
+    wreduce peepopt opt_clean alumacc share opt {memory -nomap -nowiden} opt_clean
+} {
+    yosys {*}$command
+}
+synth -top $design -flatten -run fine:
 
 # Registers take the names of the signals they drive
 yosys rename -wire -suffix _reg t:*DFF*
