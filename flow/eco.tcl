@@ -51,7 +51,6 @@ load_stage $eco_from
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/tbaq_func.sdc
 routing_setup
-hold_back_pin_edges
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

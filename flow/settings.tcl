@@ -195,15 +195,6 @@ set clock_layer_max  Metal5
 # overflow (groute_49, runs/groute_36.rst).
 set layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 
-# Capacity held back in a band along each SRAM's pin edge, 10 um into the
-# channel and 15 um over the macro, which covers the grid strap nearest the
-# edge on every SRAM type (flow/load.tcl, hold_back_pin_edges). Metal5 only:
-# held back on Metal3 and Metal4 in the channel too, the router's region
-# adjustment underflowed (GRT-0114) and its capacity table read 19 and 39
-# million tracks (groute_56, runs/droute_4.rst).
-set pin_edge_band       {outside 10.0 inside 15.0}
-set pin_edge_adjustment {Metal5 0.5}
-
 # The global router closes the top layer of its range over a macro whenever
 # the layer below holds the macro's shapes, so with Metal5 on top it sees no
 # Metal5 over any SRAM, although the SRAM abstracts leave Metal5 open and the
