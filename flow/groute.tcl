@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 
 # Shift paths are timed with the scan enable free, so that hold repair sees them
 unset_case_analysis [get_ports scan_en]
+# The functional constraints hold the scan inputs at 0. In shift they
+# arrive from 0 ns after the mean clock arrival (constraints/tbaq_shift.sdc),
+# and signoff_4 found scan_in[4] to u_fft.fft_d32.b_rdata[24]_reg/SCD 34 ps
+# short of hold at the fast corner, so the repairs see them with that
+# minimum delay (and a maximum of 0 ns, which leaves their setup slack).
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
 
 set block [ord::get_db_block]
 
