@@ -370,8 +370,8 @@ named in Section 2.
      - Sign-off ``equiv`` and ``gatesim`` on the final netlist
        (``runs/droute_1.rst``, signoff_1: three macro clock pins differ,
        ten of eleven bench runs fail)
-     - Fix made; the clock stage of the fixed flow feeds power_1 and
-       map_1 from the clk tree; equiv and gatesim not run on it yet
+     - Passes: equiv and gatesim pass on signoff_4's final netlist
+       (``runs/droute_4.rst``, Section 5)
    * - R32
      - The route stage repaired slew and capacitance on the global-route
        estimate, which put nets over 50 fF at 0.73 of their extracted wire
@@ -383,8 +383,11 @@ named in Section 2.
        then repairs hold, each pass from a fresh extraction, and puts
        antenna diodes where the detailed route broke a ratio
        (``flow/groute.tcl``, ``flow/eco.tcl``).
-     - Detailed route and extraction (``runs/droute_1.rst``)
-     - Fix made; not yet run to sign-off
+     - Detailed route and extraction (``runs/droute_1.rst``), sign-off
+       electrical check (signoff_4, ``runs/droute_4.rst``, Section 5)
+     - Open: signoff_4 has 72 slew and 36 capacitance pins over at the
+       slow corner; the margin was taken against an estimate whose Metal5
+       capacitance was wrong (R37)
    * - R33
      - In scan shift the D inputs keep their setup and hold checks, since
        the kit's Liberty gives them no condition on SCE, so the crossings
@@ -409,8 +412,8 @@ named in Section 2.
        sg13g2_buf_4 (``size_reset_trees``, ``flow/load.tcl``).
      - Probe on groute_52 with the estimate scaled to extraction, then
        the route stage of groute_53 (``runs/droute_3.rst``, Section 2)
-     - Fix made; +3.826 ns on groute_53's estimate, not yet run to
-       sign-off
+     - Passes: no recovery path among signoff_4's misses
+       (``runs/droute_4.rst``, Section 5)
    * - R35
      - The tree builder left 36 flip-flops on branch nets that also feed
        the next level's buffers, up to 599 um from the driver; one of them
@@ -418,8 +421,10 @@ named in Section 2.
      - Medium
      - The clock stage gives each such flip-flop a leaf buffer of the
        tree's leaf size beside it (``flow/cts.tcl``).
-     - Clock stage of groute_53 (``runs/droute_3.rst``, Section 3)
-     - Fix made; not yet run to sign-off
+     - Clock stage of groute_53 (``runs/droute_3.rst``, Section 3) and
+       sign-off clocks check (signoff_4)
+     - Passes for the flip-flop named; signoff_4 finds another clock pin,
+       ``u_alloc.ring[0][855]_reg/CLK``, at 172.9 ps against 150 (open)
    * - R36
      - Square fill on fixed grids left Metal2 and Metal3 under their 35%
        minimum, since the routing leaves few gaps of 1.84 um in both
@@ -429,8 +434,60 @@ named in Section 2.
        1 um (``flow/fill.py``).
      - Kit density deck on final_1's layout refilled (fill_3,
        ``runs/droute_3.rst``, Section 5)
-     - Passes on final_1's layout: 40.19% and 41.01%, TM2.c the only
-       density item
+     - Passes: TM2.c is the only item of signoff_4's drc check
+       (``runs/droute_4.rst``, Section 5)
+
+   * - R37
+     - The global-route estimate took Metal5 at the kit flow platform's
+       0.086 fF/um where extraction reads 0.200, so long nets over the
+       macros, which run on Metal5, read 1.7 times too low and the route
+       stage left them unrepaired: up to 0.762 pF on a sg13g2_sdfrbpq_1
+       output after the ECO, and setup -4.092 ns at sign-off.
+     - High
+     - ``flow/rc.tcl`` takes the per-layer capacitance that
+       ``scripts/fit_layer_cap.py`` fits to droute_3's extraction; the
+       route stage repairs a second round on the routed nets of the
+       first round's cells (``flow/groute.tcl``).
+     - probe_rc, groute_54 and signoff_5 (``runs/droute_4.rst``,
+       Sections 2, 3 and 8)
+     - Fix made; groute_54's first estimate reads -3.116 ns against
+       -1.537 and its repair buffers 474 nets against 213; sign-off in
+       signoff_5
+   * - R38
+     - Every short that detailed routing leaves is a Metal5 jog across the
+       SRAM grid's strap nearest a macro's pin edge, by a net put on a
+       Metal5 track over the macro beside the crowded pin edge.
+     - High
+     - None kept: a band of held-back capacity at the pin edges
+       underflowed the global router's capacity on Metal2 to Metal4
+       (GRT-0114) and, on Metal5 alone, slowed its incremental route
+       and left hold unrepaired; it was withdrawn.
+     - groute_55 to groute_57 (``runs/droute_4.rst``, Section 4)
+     - Open: four shorts in signoff_4
+   * - R39
+     - Yosys's memory inference joined pairs of array words into wider
+       words, so mapped registers were named after other bits
+       (``u_alloc.ring[0][16]_reg`` held ``ring[1][0]``), and the
+       sign-off rtl check read 279 registers and 73 macro inputs as
+       different from the RTL.
+     - Medium
+     - Synthesis infers memories without widening ports
+       (``flow/synth.tcl``).
+     - synth_2 and signoff_5's rtl check (``runs/droute_4.rst``,
+       Sections 6 and 8)
+     - Fix made; the netlist's names match the RTL's bits; rtl check in
+       signoff_5
+   * - R40
+     - The flow's repairs ran with the scan inputs held at 0, so no repair
+       saw their shift-mode hold paths, and scan_in[4] to
+       ``u_fft.fft_d32.b_rdata[24]_reg/SCD`` missed hold by 34 ps at the
+       fast corner.
+     - Medium
+     - The route stage and the ECO give the scan inputs the shift mode's
+       input delay from the mean clock arrival (``flow/groute.tcl``,
+       ``flow/eco.tcl``).
+     - probe_scan and signoff_5 (``runs/droute_4.rst``, Sections 7 and 8)
+     - Fix made; the probe reproduces -0.04 ns; sign-off in signoff_5
 
 2. Status
 =========

@@ -1,0 +1,272 @@
+.. ======================================================================
+.. droute_4.rst
+.. Full sign-off of the flow, the wire capacitance of the estimate,
+.. register names and the clean-clone run of the changed flow
+.. ======================================================================
+
+===========================================================================
+Sign-off of the present flow, estimate correlation and names (signoff_4 on)
+===========================================================================
+
+1. Runs
+=======
+
+All runs were made on 24 December 2026 from 15:53 UTC.
+
+============  ===========================================================
+Run           What
+============  ===========================================================
+signoff_4     the clean clone of signoff_3 (built to its ECO at commit
+              "Report a hold delay cell without room instead of stopping
+              the ECO; declare RTL freeze"), brought to the next commit,
+              which changed only documents; ``make signoff`` then ran its
+              final stage's GDS stream, fill, views and the sign-off run,
+              and ``signoff run -j 8 --record signoff/tbaq.toml`` ran
+              again with the lock compared after the first sign-off run
+              was stopped by the machine's memory limit
+probe_rc      droute_3's routed DEF and extracted SPEF read by
+              ``scripts/fit_layer_cap.py``; then groute_53's database
+              routed again and estimated, for six of the nets that
+              droute_3's extraction put over their capacitance limit
+groute_54     ``flow/groute.tcl`` on groute_53's clock-tree database with
+              the fitted capacitance in ``flow/rc.tcl``, four threads
+groute_55     the same with capacity held back in a band along each SRAM's
+              pin edge on Metal2 to Metal5, stopped at the first global
+              route (see Section 4)
+groute_56     the same with the band on Metal3 and Metal4 in the channel
+              and Metal5 on both sides, stopped at the resource table
+groute_57     the same with the band on Metal5 only, and a second repair
+              round in the route stage
+synth_2       ``flow/synth.tcl`` with memory inference that does not widen
+              ports
+probe_scan    groute_53's database with the scan inputs given the shift
+              mode's input delay, hold paths from ``scan_in[*]``
+signoff_5     ``make signoff`` in a clean clone of the flow with the
+              changes of Sections 2, 5, 6 and 7
+============  ===========================================================
+
+2. Wire capacitance of the global-route estimate (probe_rc)
+===========================================================
+
+droute_3's worst setup path started at ``u_gather_buf_1.gathered[55]_reg``,
+whose net the extraction put at 0.508 pF of wire (limit 0.3 pF on the
+driver's pin). The route stage's design repair keeps 30% margin on the
+estimate, so the net must have been estimated under 0.21 pF. The probe
+routed groute_53's database again and read the estimate of six such nets;
+four of them took about droute_3's route again (``buf_gather_1[55]`` and
+``[60]`` took shorter ones):
+
+.. code-block:: text
+
+   net                       estimate    extracted   Metal5 share
+   buf_gather_1[40]          0.266 pF    0.418 pF    1627 of 2289 um
+   u_test.u_tap.dr[238]      0.155       0.339       678 of 1615
+   buf_bist_rdata[103]       0.183       0.334       1290 of 1770
+   map_bist_rdata[29]        0.135       0.326       1341 of 1448
+
+(estimate from the probe's global route, extraction and lengths from
+droute_3). ``map_bist_rdata[29]`` is almost all Metal5, and reads
+0.225 fF/um extracted against the 0.086 fF/um that ``flow/rc.tcl`` took
+from the kit's flow platform for Metal5, while the platform's Metal2 to
+Metal4 values lie near the extraction. The long nets over the macros run
+east to west on Metal5, so their estimate was the furthest off.
+
+``scripts/fit_layer_cap.py`` fits the capacitance per micron of each
+layer to the routed lengths of droute_3's DEF and the net capacitances of
+its SPEF, over the 19,305 of 58,812 nets with at least 50 um of wire:
+
+.. code-block:: text
+
+   fit Metal2 0.1626 fF/um  set_layer_rc -capacitance 0.0001626
+   fit Metal3 0.1901 fF/um  set_layer_rc -capacitance 0.0001901
+   fit Metal4 0.1765 fF/um  set_layer_rc -capacitance 0.0001765
+   fit Metal5 0.1999 fF/um  set_layer_rc -capacitance 0.0001999
+   band 50-100 fF: 1664 nets, median extracted/platform 1.116, extracted/fit 1.039
+   band 100-300 fF: 1748 nets, median extracted/platform 1.524, extracted/fit 1.067
+   band 300-1000 fF: 217 nets, median extracted/platform 1.714, extracted/fit 1.087
+
+For one net in ten the extraction lies 18 to 21% over the fitted
+estimate in each band; the route stage's 30% margin stays. The fitted
+values are now ``flow/rc.tcl``'s (review R37). The script stops with
+``FIT FAIL`` on a SPEF without a ``*C_UNIT`` line and on a DEF without a
+NETS section (both tried). The resistances are the platform's: a fit
+needs the extracted resistances of each net, which this script does not
+read.
+
+3. Route stage with the fitted capacitance (groute_54)
+======================================================
+
+On groute_53's clock-tree database the first global route had no
+overflow and read -3.116 ns setup on the estimate, where groute_53 read
+-1.537 ns. The first design repair found 417 slew and 233 capacitance
+violations and inserted 403 buffers in 474 nets (groute_53: 163 in 213),
+the second 71 in 99; the setup repair went from -2.282 ns to +0.051 ns
+with 499 buffers (137 rebuffer cells then removed), and the hold repair
+inserted 6 buffers. The stage ended with no overflow at:
+
+.. code-block:: text
+
+   wns_slow                 -1.193
+   tns_slow                 -8.982
+   hold_slow                0.247
+   hold_fast                0.064
+   sram_read_slow           1.388
+   sram_input_setup_slow    0.777
+   sram_input_hold_fast     0.080
+
+The worst path, ``u_fft.out_index[11]_reg`` to
+``u_buffer.macro_addr[0][12]_reg``, runs through a sg13g2_nand2b_1 that
+drives 0.311 pF at 2.88 ns of slew. The repairs place their cells outside
+the router's incremental mode, so they judge a new net by its placement
+estimate; the incremental route after legalization made that net and its
+neighbours long. The route stage therefore repairs a second time on the
+routed nets of the first round's cells (``flow/groute.tcl``), first
+judged in signoff_5. groute_54's detailed route was started and stopped
+by the machine's memory limit in its first iteration, when the sign-off
+run of signoff_4 took 19 GB.
+
+4. Metal5 band at the macros' pin edges (groute_55 to groute_57)
+================================================================
+
+Every short left by the detailed router on groute_49's, groute_53's and
+signoff_3's routes is a Metal5 wire of 0.2 um that crosses the SRAM grid's
+strap nearest a macro's pin edge. In signoff_3's ECO route, ``_26136_``
+runs on Metal5 at y = 159.18 um, over ``u_fft.fft_d64.u_macro`` (top edge
+163.43 um, flipped, so its pins face north) and south of the VDD strap at
+160.36 to 162.56 um, from x = 883.96 um to 1445.76 um, where it drops to
+Metal4 in the gap east of the macro; at its west end it jogs across the
+strap to reach the channel. Over a macro Metal4 is the macro's, so a
+track between two straps can only be left at the macro's ends. The global
+router's gcells over the edge take in tracks on both sides of the strap.
+
+groute_55 held back capacity in a band 10 um into the channel and 15 um
+over the macro along each pin edge (Metal2 0.5, Metal3 0.4, Metal4 0.3,
+Metal5 0.5). The router warned ``GRT-0114 Underflow in reduce`` 22 times
+and its resource table read 93,755,855 tracks on Metal2 (569,176
+before), so the run was stopped. groute_56, with Metal3 and Metal4 held
+back in the channel only, underflowed the same way (594 warnings,
+19,333,213 tracks on Metal3). With Metal5 alone (groute_57) the table was
+sound (Metal5 derated by 10.16% instead of 7.31%) and the first global
+route had no overflow at -2.889 ns. But its hold repair ended at -0.572 ns
+(``RSZ-0064``), where groute_54 met hold, and its incremental global route
+after the first repair round had not ended after 17 minutes, so the band
+was withdrawn before the clean run; its effect on the shorts was not
+measured. The shorts stay open (``signoff/pending``, review R38).
+
+5. Full sign-off of the flow before these changes (signoff_4)
+=============================================================
+
+The first sign-off run of ``make signoff`` was stopped when the machine
+ran out of memory: its own Python process held 19 GB beside two flow
+runs, and was ended by the kernel after the power check. The run was made
+again alone with ``-j 8 --record`` and the lock compared. Its summary line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tbaq (not signed off): 17 passed; failed: gatesim, equiv,
+   power, ir, record; open: rtl, routing, antenna, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+Failed here means that the item passed and its pending row had to go:
+``nothing fails under the pending row tbaq:gatesim: remove the row``, the
+same for equiv, power, ir and record. So the bench passes on the final
+netlist (review R31), the final netlist equals the synthesized one, and
+power and IR have figures: 116.91 mW at the workload, 13.77 mV (1.15%)
+of drop with the ten supply pins as sources. The open items:
+
+.. code-block:: text
+
+   routing     fail shorts: 4 shorts: VDD to _26132_ on Metal5 at 168.920
+               161.460 um, VSS to _14020_ on Metal5 at 519.880 781.120 um,
+               VSS to buf_gather_1[28] on Metal5 at 572.360 781.120 um,
+               VDD to _26136_ on Metal5 at 883.960 161.460 um
+   lvs         fail shorts: 2 shorts: VDD [...] with _26132_ [...] with _26136_
+   antenna     fail nets: 18 nets break an antenna rule: [...] net29220 on
+               Metal3 at _76678_/B2 (ratio 281.65, at most 200.00)
+   drc         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2
+               density [%]: 25.00.'
+   slack       fail setup/func/slow_1p08V_125C: -4.0921 ns (at least 0),
+               u_gather_buf_1.gathered[31]_reg/Q to
+               u_test.u_mbist.u_diag.addr_short_2[3]_reg/D; 261 of 20112
+               endpoints miss
+               fail hold/shift/fast_1p32V_m40C: -0.034002 ns (at least 0),
+               scan_in[4] to u_fft.fft_d32.b_rdata[24]_reg/SCD
+   clocks      fail slew/func/typ_1p20V_25C: 172.9 ps (at most 150),
+               u_alloc.ring[0][855]_reg/CLK; 1 of 9524 pins over
+   electrical  fail slew/func/slow_1p08V_125C: 72 pins over; worst
+               eco_all_diode_41/A 5.189 ns (at most 2.507)
+               fail capacitance/func/slow_1p08V_125C: 36 pins over; worst
+               u_gather_buf_1.gathered[31]_reg/Q 762.3 fF (at most 300)
+   rtl         fail registers: 279 of 9430 registers' next states differ
+               from the RTL; fail macros: 73 of 3992 macro inputs differ
+
+The gate-level bench ran all 11 runs from four starts each (44 logs)
+on signoff_4's final netlist, and each log ends in ``BENCH PASS``. The
+``mbist`` run's log (start ``ones``) prints every macro's BIST result:
+
+.. code-block:: text
+
+   MBIST macro FFT_D128 pass
+   MBIST macro FFT_D64 pass
+   MBIST macro FFT_D32 pass
+   MBIST macro POWER_0 pass
+   MBIST macro POWER_1 pass
+   MBIST macro MAP_0 pass
+   MBIST macro MAP_1 pass
+   MBIST macro BUF_0 pass
+   MBIST macro BUF_1 pass
+   MBIST macro BUF_2 pass
+   MBIST macro BUF_3 pass
+   MBIST macro BUF_4 pass
+   MBIST macro BUF_5 pass
+   MBIST macro BUF_6 pass
+   MBIST macro BUF_7 pass march_a=0 march_b=0 cross=0 lines:
+   6949 checks passed, 835.8 us simulated
+   BENCH PASS
+
+and the ``mbist_diag`` runs print the fault lines of each injected
+macro fault. These are the hand-off BIST results of signoff_4's netlist.
+
+DRC holds only TM2.c, so the region fill of review R36 passes the kit's
+density and window rules in the sign-off deck. The setup and electrical
+misses are the long nets of Section 2 after the ECO's reroute.
+``runs/signoff.csv`` holds signoff_4's figures.
+
+6. Register names of the synthesized netlist (synth_2)
+======================================================
+
+signoff_4's rtl check paired registers by name and found 45 of them
+different, in ``u_alloc.ring``, ``u_alloc.lane_bits``,
+``u_buffer.half_din`` and ``u_buffer.macro_addr``, and the inputs
+``A_DIN[48]`` to ``A_DIN[63]`` of ``u_buffer.buf_2.u_macro`` and
+``buf_3``, which ``half_din`` drives; 291 registers of the netlist had no
+partner, among them ``u_alloc.lane_bits[0][4]_reg`` to ``[0][7]_reg``
+and ``u_alloc.ring[0][16]_reg``. ``lane_bits`` is declared
+``logic [3:0] lane_bits [LANES]``: the netlist's word 0 was 8 bits wide.
+Yosys's memory inference (``memory_share``) had joined pairs of words into
+one wider word, and the mapped registers took the wider word's name, so
+``ring[1][0]_reg`` held the RTL's ``ring[2][0]``. synth_2 runs synth's
+coarse step as its own list with ``memory -nomap -nowiden``: the netlist
+then has ``lane_bits[1][0]_reg``, ``ring[1][0]_reg`` and
+``half_din[1][0]_reg`` and no ``lane_bits[0][4]_reg``,
+``ring[0][16]_reg`` or ``half_din[0][64]_reg``, with 9,511 registers as
+before and 55,449 cells against 55,826. The rtl check has not yet run on a
+layout from it (review R39).
+
+7. Scan-input hold (probe_scan)
+===============================
+
+The functional constraints hold ``scan_in[*]`` at 0, and the route stage
+and ECO repair in that mode with only the scan enable freed, so no repair
+saw the paths from the scan inputs, which the shift mode times from 0 ns
+after the mean clock arrival. With that minimum delay given on
+groute_53's database the probe read:
+
+.. code-block:: text
+
+   u_fft.fft_d32.b_rdata[24]_reg/SCD    required 1.62  actual 1.58  -0.04 (VIOLATED)
+   u_fft.fft_d32.b_rdata[17]_reg/SCD    required 1.61  actual 1.60   0.00 (VIOLATED)
+
+the endpoint that signoff_4 reported. The route stage and the ECO now set
+that budget on the scan inputs (``flow/groute.tcl``, ``flow/eco.tcl``,
+review R40).
