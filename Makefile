@@ -3,13 +3,13 @@
 # Implementation flow of Tickhill-TBAQ by stage
 # ======================================================================
 
-# Thread counts are pinned, because the placer, the tree builder and the
-# global router give the same result again only at the same count. The
-# stages through global routing made groute_49 with four; detailed routing
-# and what follows run with eight.
-FLOW_THREADS  ?= 4
-ROUTE_THREADS ?= 8
-THREADS       := $(FLOW_THREADS)
+# The thread count is pinned, because the placer, the tree builder and the
+# routers give the same result again only at the same count. Every stage
+# runs with eight. Per-stage counts set as target variables reached the
+# stages that a target rebuilt on its way, so the counts, and with them the
+# results, depended on which target was made first (signoff_5 ran every
+# stage with eight, signoff_3 its early stages with four).
+THREADS ?= 8
 BUILD    ?= build/flow
 LOGS     := $(BUILD)/logs
 PDK_ROOT ?= /opt/pdk
@@ -114,8 +114,6 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAMPS)/groute.md5
 $(BUILD)/droute.odb: $(BUILD)/groute.odb $(STAMPS)/droute.md5
 	$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
-$(BUILD)/droute.odb $(BUILD)/eco.odb $(BUILD)/final.odb: THREADS = $(ROUTE_THREADS)
-$(BUILD)/views/tbaq_%.lib: THREADS = $(ROUTE_THREADS)
 
 # Fanout, slew, capacitance and hold repair on the routed database, from
 # the parasitics that the detailed routing stage extracted, with one

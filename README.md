@@ -183,9 +183,8 @@ cells and antenna diodes, with one detailed route), and `make signoff` rebuilds 
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2). `make fourstate` and `make scan-sim`
-run the four-state reset simulation and the scan shift simulation. The
-stages through the route stage run with four threads and the later ones
-with eight (`FLOW_THREADS`, `ROUTE_THREADS`), since the placer, the tree
-builder and the router give the same result again only at the same
+run the four-state reset simulation and the scan shift simulation. Every
+stage runs with eight threads (`THREADS`), since the placer, the tree
+builder and the routers give the same result again only at the same
 count. Every result
 is rebuilt from the committed files into `build/`.
