@@ -31,34 +31,50 @@ set block [ord::get_db_block]
 
 # Layers and capacity adjustments come from the settings. The keep-out's
 # obstructions on Metal1 to Metal5 stay in the database and block the router.
-# Without -allow_congestion the router ends in an error while any gcell
-# overflows, after it has saved its routes and written the report. The
-# estimate is reported either way, and repair and detailed routing on a
-# congested route waste hours, so the stage then stops.
-file delete -force $report_dir/groute_congestion_first.rpt
-set congested [catch {
-    global_route -congestion_iterations 100 -verbose \
-        -congestion_report_file $report_dir/groute_congestion_first.rpt
-} message]
-estimate_parasitics -global_routing
-
-source $project_root/flow/report.tcl
-set_case_analysis 0 [get_ports scan_en]
-report_stage groute_first
-unset_case_analysis [get_ports scan_en]
+# A route with a few gcells over capacity by a track is left to the detailed
+# router: signoff_5's first route, from the same placement settings as
+# groute_53 (no overflow), ended after 100 congestion iterations with 21
+# gcells on Metal4 and one on Metal5 over by one track each, all along SRAM
+# pin edges, and without -allow_congestion the router kept no routes and the
+# stage stopped (runs/droute_4.rst, Section 8). Repair and detailed routing
+# on a widely congested route waste hours, so the stage still stops when
+# more than max_congested_gcells gcells overflow after any global route.
+set max_congested_gcells 100
 
 proc congested_gcells {report} {
     if {![file exists $report]} {
-        return "no report"
+        error "Global route congestion report $report is missing"
     }
     set handle [open $report]
     set count [regexp -all -line {^violation type:} [read $handle]]
     close $handle
     return $count
 }
-if {$congested} {
-    error "Global routing failed ($message): [congested_gcells $report_dir/groute_congestion_first.rpt] congested gcells, see groute_congestion_first.rpt"
+
+# The router writes a report only when some gcell overflows, so each
+# report is deleted before its route and a missing one reads as none.
+proc route_and_count {report args} {
+    global max_congested_gcells
+    file delete -force $report
+    global_route {*}$args -allow_congestion -congestion_report_file $report
+    set count 0
+    if {[file exists $report]} {
+        set count [congested_gcells $report]
+    }
+    puts "Congested gcells after [file tail $report]: $count"
+    if {$count > $max_congested_gcells} {
+        error "Global routing left $count congested gcells (at most $max_congested_gcells), see $report"
+    }
+    return $count
 }
+
+route_and_count $report_dir/groute_congestion_first.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+
+source $project_root/flow/report.tcl
+set_case_analysis 0 [get_ports scan_en]
+report_stage groute_first
+unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Repair on the routed estimate
@@ -81,7 +97,7 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+route_and_count $report_dir/groute_congestion_design.rpt -end_incremental
 
 # ----------------------------------------------------------------------
 # Antennas
@@ -109,7 +125,7 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion.rpt
+route_and_count $report_dir/groute_congestion.rpt -end_incremental
 open_back_channels $back_blockages
 
 # Repeaters and hold buffers of the repair get their diodes too
@@ -139,7 +155,7 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_round2.rpt
+route_and_count $report_dir/groute_congestion_round2.rpt -end_incremental
 open_back_channels $back_blockages
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect

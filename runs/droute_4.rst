@@ -150,8 +150,10 @@ sound (Metal5 derated by 10.16% instead of 7.31%) and the first global
 route had no overflow at -2.889 ns. But its hold repair ended at -0.572 ns
 (``RSZ-0064``), where groute_54 met hold, and its incremental global route
 after the first repair round had not ended after 17 minutes, so the band
-was withdrawn before the clean run; its effect on the shorts was not
-measured. The shorts stay open (``signoff/pending``, review R38).
+was withdrawn before the clean run. That route was stopped after
+44 minutes, still in the same call; the run that reaches the same step
+without the band (groute_54) finished its whole stage in about
+20 minutes. The shorts stay open (``signoff/pending``, review R38).
 
 5. Full sign-off of the flow before these changes (signoff_4)
 =============================================================
