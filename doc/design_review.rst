@@ -448,11 +448,11 @@ named in Section 2.
        ``scripts/fit_layer_cap.py`` fits to droute_3's extraction; the
        route stage repairs a second round on the routed nets of the
        first round's cells (``flow/groute.tcl``).
-     - probe_rc, groute_54 and signoff_5 (``runs/droute_4.rst``,
-       Sections 2, 3 and 8)
+     - probe_rc, groute_54 and signoff_6 (``runs/droute_4.rst``,
+       Sections 2, 3 and 9)
      - Fix made; groute_54's first estimate reads -3.116 ns against
        -1.537 and its repair buffers 474 nets against 213; sign-off in
-       signoff_5
+       signoff_6
    * - R38
      - Every short that detailed routing leaves is a Metal5 jog across the
        SRAM grid's strap nearest a macro's pin edge, by a net put on a
@@ -473,10 +473,10 @@ named in Section 2.
      - Medium
      - Synthesis infers memories without widening ports
        (``flow/synth.tcl``).
-     - synth_2 and signoff_5's rtl check (``runs/droute_4.rst``,
-       Sections 6 and 8)
+     - synth_2 and signoff_6's rtl check (``runs/droute_4.rst``,
+       Sections 6 and 9)
      - Fix made; the netlist's names match the RTL's bits; rtl check in
-       signoff_5
+       signoff_6
    * - R40
      - The flow's repairs ran with the scan inputs held at 0, so no repair
        saw their shift-mode hold paths, and scan_in[4] to
@@ -486,8 +486,8 @@ named in Section 2.
      - The route stage and the ECO give the scan inputs the shift mode's
        input delay from the mean clock arrival (``flow/groute.tcl``,
        ``flow/eco.tcl``).
-     - probe_scan and signoff_5 (``runs/droute_4.rst``, Sections 7 and 8)
-     - Fix made; the probe reproduces -0.04 ns; sign-off in signoff_5
+     - probe_scan and signoff_6 (``runs/droute_4.rst``, Sections 7 and 9)
+     - Fix made; the probe reproduces -0.04 ns; sign-off in signoff_6
 
 2. Status
 =========

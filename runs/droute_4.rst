@@ -42,7 +42,10 @@ synth_2       ``flow/synth.tcl`` with memory inference that does not widen
 probe_scan    groute_53's database with the scan inputs given the shift
               mode's input delay, hold paths from ``scan_in[*]``
 signoff_5     ``make signoff`` in a clean clone of the flow with the
-              changes of Sections 2, 5, 6 and 7
+              changes of Sections 2, 3, 6 and 7; stopped in its first
+              global route (Section 8)
+signoff_6     ``make signoff`` in a clean clone of the flow with the
+              route stage's congestion gate of Section 8
 ============  ===========================================================
 
 2. Wire capacitance of the global-route estimate (probe_rc)
@@ -121,7 +124,7 @@ the router's incremental mode, so they judge a new net by its placement
 estimate; the incremental route after legalization made that net and its
 neighbours long. The route stage therefore repairs a second time on the
 routed nets of the first round's cells (``flow/groute.tcl``), first
-judged in signoff_5. groute_54's detailed route was started and stopped
+judged in signoff_6. groute_54's detailed route was started and stopped
 by the machine's memory limit in its first iteration, when the sign-off
 run of signoff_4 took 19 GB.
 
@@ -253,7 +256,7 @@ then has ``lane_bits[1][0]_reg``, ``ring[1][0]_reg`` and
 ``half_din[1][0]_reg`` and no ``lane_bits[0][4]_reg``,
 ``ring[0][16]_reg`` or ``half_din[0][64]_reg``, with 9,511 registers as
 before and 55,449 cells against 55,826. The rtl check has not yet run on a
-layout from it (review R39).
+layout from it (review R39); signoff_6 is the first.
 
 7. Scan-input hold (probe_scan)
 ===============================
@@ -272,3 +275,39 @@ groute_53's database the probe read:
 the endpoint that signoff_4 reported. The route stage and the ECO now set
 that budget on the scan inputs (``flow/groute.tcl``, ``flow/eco.tcl``,
 review R40).
+
+8. Clean-clone run of the changed flow (signoff_5) and thread counts
+====================================================================
+
+signoff_5 ran synthesis through the clock tree in 9 minutes: every
+stage's log reads ``Using 8 thread(s)``, where signoff_3's stages through
+the route stage read four. The Makefile set eight threads as target
+variables of the detailed route, ECO, final and view targets, and make
+passes a target's variables on to the prerequisites that it rebuilds, so
+``make signoff`` from a clean checkout ran every stage with eight, while
+signoff_3's route stage had been made first on its own with four. Every
+stage now runs with eight (``THREADS`` in the Makefile), whichever target
+is made. The clock stage of signoff_5 read -0.157 ns setup and +0.072 ns
+hold at the fast corner on the placement estimate.
+
+Its first global route ended after 100 congestion iterations with 22
+gcells over capacity by one track, 21 on Metal4 and one on Metal5,
+along the pin edges of ``u_buffer.buf_2``, ``buf_3`` and the power and
+map macros (y = 720 to 785 um):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal4          538648         70124           13.02%             0 /  1 / 21
+   Metal5          961307        182159           18.95%             1 /  0 /  1
+   Total          2425055        680158           28.05%             1 /  1 / 22
+
+Without ``-allow_congestion`` the router kept no routes, the estimate
+failed (``EST-0005``) and the stage stopped. Each global route of the
+route stage now allows congestion, counts the congested gcells in its
+report and stops the stage above 100 (``route_and_count`` in
+``flow/groute.tcl``). With the router replaced by a stub that writes a
+report of 0, 22 and 101 gcells, the count passed the first two and stopped
+on the third with ``Global routing left 101 congested gcells (at most
+100)``. signoff_6 is the clean run of that flow.
+
