@@ -31,15 +31,16 @@ set block [ord::get_db_block]
 
 # Layers and capacity adjustments come from the settings. The keep-out's
 # obstructions on Metal1 to Metal5 stay in the database and block the router.
-# A route with a few gcells over capacity by a track is left to the detailed
-# router: signoff_5's first route, from the same placement settings as
-# groute_53 (no overflow), ended after 100 congestion iterations with 21
-# gcells on Metal4 and one on Metal5 over by one track each, all along SRAM
-# pin edges, and without -allow_congestion the router kept no routes and the
-# stage stopped (runs/droute_4.rst, Section 8). Repair and detailed routing
-# on a widely congested route waste hours, so the stage still stops when
-# more than max_congested_gcells gcells overflow after any global route.
-set max_congested_gcells 100
+# Each global route allows congestion, so that its routes are kept and the
+# estimate can be reported, and then counts the congested gcells in its
+# report. The stage stops at any: with one gcell over, every net that the
+# design repair touches is routed again through the router's overflow
+# passes, and signoff_6's first repair, on 20 gcells over by one track,
+# had not finished its first iteration after 16 minutes, in
+# FastRouteCore::getOverflow2Dmaze below EstimateParasitics::updateParasitics
+# (runs/droute_4.rst, Section 9). Without -allow_congestion the router keeps
+# no routes, so signoff_5 stopped on its estimate (EST-0005, Section 8).
+set max_congested_gcells 0
 
 proc congested_gcells {report} {
     if {![file exists $report]} {
@@ -54,7 +55,6 @@ proc congested_gcells {report} {
 # The router writes a report only when some gcell overflows, so each
 # report is deleted before its route and a missing one reads as none.
 proc route_and_count {report args} {
-    global max_congested_gcells
     file delete -force $report
     global_route {*}$args -allow_congestion -congestion_report_file $report
     set count 0
@@ -62,19 +62,25 @@ proc route_and_count {report args} {
         set count [congested_gcells $report]
     }
     puts "Congested gcells after [file tail $report]: $count"
-    if {$count > $max_congested_gcells} {
-        error "Global routing left $count congested gcells (at most $max_congested_gcells), see $report"
-    }
     return $count
 }
 
-route_and_count $report_dir/groute_congestion_first.rpt -congestion_iterations 100 -verbose
+proc require_uncongested {count report} {
+    global max_congested_gcells
+    if {$count > $max_congested_gcells} {
+        error "Global routing left $count congested gcells (at most $max_congested_gcells), see $report"
+    }
+}
+
+set first_report $report_dir/groute_congestion_first.rpt
+set first_count [route_and_count $first_report -congestion_iterations 100 -verbose]
 estimate_parasitics -global_routing
 
 source $project_root/flow/report.tcl
 set_case_analysis 0 [get_ports scan_en]
 report_stage groute_first
 unset_case_analysis [get_ports scan_en]
+require_uncongested $first_count $first_report
 
 # ----------------------------------------------------------------------
 # Repair on the routed estimate
@@ -97,7 +103,7 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 global_route -start_incremental
 detailed_placement
-route_and_count $report_dir/groute_congestion_design.rpt -end_incremental
+require_uncongested [route_and_count $report_dir/groute_congestion_design.rpt -end_incremental] $report_dir/groute_congestion_design.rpt
 
 # ----------------------------------------------------------------------
 # Antennas
@@ -125,7 +131,7 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 global_route -start_incremental
 detailed_placement
-route_and_count $report_dir/groute_congestion.rpt -end_incremental
+require_uncongested [route_and_count $report_dir/groute_congestion.rpt -end_incremental] $report_dir/groute_congestion.rpt
 open_back_channels $back_blockages
 
 # Repeaters and hold buffers of the repair get their diodes too
@@ -155,7 +161,7 @@ repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 global_route -start_incremental
 detailed_placement
-route_and_count $report_dir/groute_congestion_round2.rpt -end_incremental
+require_uncongested [route_and_count $report_dir/groute_congestion_round2.rpt -end_incremental] $report_dir/groute_congestion_round2.rpt
 open_back_channels $back_blockages
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect

@@ -193,7 +193,12 @@ set clock_layer_max  Metal5
 # overflows and 0.05 left 121 on the same placement (runs/groute_24.rst).
 # Metal2 at 0.3 and Metal3 at 0.2 took groute_45's placement from 18 to no
 # overflow (groute_49, runs/groute_36.rst).
-set layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+# On the netlist with unwidened memory words and eight threads, Metal4 at
+# 0.05 left 20 to 22 gcells over by one track at SRAM pin edges after 100
+# iterations (signoff_5, signoff_6), Metal4 at 0.0 alone still overflowed
+# at the 62nd (groute_58), and Metal2 at 0.25 with Metal4 at 0.0 routed
+# without overflow at the 33rd (groute_59, runs/droute_4.rst, Section 10).
+set layer_adjustment {Metal2 0.25 Metal3 0.2 Metal4 0.0 Metal5 0.05}
 
 # The global router closes the top layer of its range over a macro whenever
 # the layer below holds the macro's shapes, so with Metal5 on top it sees no

@@ -45,7 +45,8 @@ signoff_5     ``make signoff`` in a clean clone of the flow with the
               changes of Sections 2, 3, 6 and 7; stopped in its first
               global route (Section 8)
 signoff_6     ``make signoff`` in a clean clone of the flow with the
-              route stage's congestion gate of Section 8
+              route stage's congestion count of Section 8; stopped in the
+              route stage's first design repair (Section 9)
 ============  ===========================================================
 
 2. Wire capacitance of the global-route estimate (probe_rc)
@@ -304,10 +305,38 @@ map macros (y = 720 to 785 um):
 
 Without ``-allow_congestion`` the router kept no routes, the estimate
 failed (``EST-0005``) and the stage stopped. Each global route of the
-route stage now allows congestion, counts the congested gcells in its
-report and stops the stage above 100 (``route_and_count`` in
-``flow/groute.tcl``). With the router replaced by a stub that writes a
+route stage was then given ``-allow_congestion``, a count of the
+congested gcells in its report, and a stop above 100 (``route_and_count``
+in ``flow/groute.tcl``). With the router replaced by a stub that writes a
 report of 0, 22 and 101 gcells, the count passed the first two and stopped
 on the third with ``Global routing left 101 congested gcells (at most
 100)``. signoff_6 is the clean run of that flow.
 
+9. Design repair on a congested route (signoff_6)
+=================================================
+
+signoff_6 rebuilt synthesis and the clock stage with the same figures as
+signoff_5 (identical ``synth.v`` by MD5 and identical clock-stage report).
+Its first global route again ended at 100 iterations, with 20 congested
+gcells, which the count let through, and read -6.751 ns setup on the
+estimate before any repair (groute_54, on the earlier netlist and four
+threads: -3.116 ns). Its first design repair then stayed in its first
+iteration for 16 minutes. A stack of the process at that point:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::check2DEdgesUsage()
+   #2  grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+   #3  grt::FastRouteCore::run()
+   #4  grt::GlobalRouter::findRouting(...)
+   #5  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #6  est::EstimateParasitics::updateParasitics()
+   #7  rsz::RepairDesign::repairNet(...)
+
+With any gcell over capacity, each net that the repair changes is routed
+again through the router's overflow passes, as on groute_25's congested
+route (``runs/groute_24.rst``, Section 4). signoff_6 was stopped there,
+in its route stage, after 20 minutes of repair. The route stage now stops
+at any congested gcell after a global route, once the first route's
+estimate is reported; with the stub router, 0 gcells passed and 1 and 20
+stopped the stage.
