@@ -448,11 +448,11 @@ named in Section 2.
        ``scripts/fit_layer_cap.py`` fits to droute_3's extraction; the
        route stage repairs a second round on the routed nets of the
        first round's cells (``flow/groute.tcl``).
-     - probe_rc, groute_54 and signoff_6 (``runs/droute_4.rst``,
-       Sections 2, 3 and 9)
+     - probe_rc, groute_54 and groute_59 (``runs/droute_4.rst``,
+       Sections 2, 3 and 10)
      - Fix made; groute_54's first estimate reads -3.116 ns against
-       -1.537 and its repair buffers 474 nets against 213; sign-off in
-       signoff_6
+       -1.537 and its repair buffers 474 nets against 213; groute_59's
+       route stage ends at +0.037 ns on the estimate; no sign-off run yet
    * - R38
      - Every short that detailed routing leaves is a Metal5 jog across the
        SRAM grid's strap nearest a macro's pin edge, by a net put on a
@@ -473,10 +473,10 @@ named in Section 2.
      - Medium
      - Synthesis infers memories without widening ports
        (``flow/synth.tcl``).
-     - synth_2 and signoff_6's rtl check (``runs/droute_4.rst``,
-       Sections 6 and 9)
-     - Fix made; the netlist's names match the RTL's bits; rtl check in
-       signoff_6
+     - synth_2 (``runs/droute_4.rst``, Section 6); the sign-off rtl
+       check has not run on a layout from it
+     - Fix made; the netlist's names match the RTL's bits; not yet judged
+       by sign-off
    * - R40
      - The flow's repairs ran with the scan inputs held at 0, so no repair
        saw their shift-mode hold paths, and scan_in[4] to
@@ -486,8 +486,24 @@ named in Section 2.
      - The route stage and the ECO give the scan inputs the shift mode's
        input delay from the mean clock arrival (``flow/groute.tcl``,
        ``flow/eco.tcl``).
-     - probe_scan and signoff_6 (``runs/droute_4.rst``, Sections 7 and 9)
-     - Fix made; the probe reproduces -0.04 ns; sign-off in signoff_6
+     - probe_scan and groute_59 (``runs/droute_4.rst``, Sections 7 and
+       10)
+     - Fix made; the probe reproduces -0.04 ns and groute_59 ends at
+       +0.080 ns of hold at the fast corner with the scan inputs timed;
+       not yet judged by sign-off
+   * - R41
+     - On the netlist with unwidened memory words the first global route
+       left 20 to 22 gcells over by one track at SRAM pin edges, and with
+       any congested gcell the design repair re-routes each touched net
+       through the router's overflow passes, which did not end.
+     - High
+     - Metal2 at 0.25 and Metal4 at 0.0 of held-back capacity
+       (``flow/settings.tcl``); the route stage stops at any congested
+       gcell after reporting the first estimate (``flow/groute.tcl``).
+     - signoff_5, signoff_6, groute_58 and groute_59
+       (``runs/droute_4.rst``, Sections 8 to 10)
+     - Fix made; groute_59 routes without overflow in every global route
+       of the stage
 
 2. Status
 =========

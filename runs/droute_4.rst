@@ -340,3 +340,49 @@ in its route stage, after 20 minutes of repair. The route stage now stops
 at any congested gcell after a global route, once the first route's
 estimate is reported; with the stub router, 0 gcells passed and 1 and 20
 stopped the stage.
+
+10. Global-route capacity on the present netlist (groute_58, groute_59)
+=======================================================================
+
+Both runs start from signoff_6's clock-tree database with the route stage
+as committed, eight threads. groute_58 held back nothing on Metal4 (0.05
+before); its first global route still overflowed at the 62nd congestion
+iteration and was stopped. groute_59 also took Metal2 from 0.3 to 0.25:
+its first route had no overflow after 33 iterations, and no later route
+of the stage had a congested gcell. The figures of its stage:
+
+.. code-block:: text
+
+   first route, before repair    wns_slow -5.772
+   design repair                 495 slew, 243 capacitance violations;
+                                 402 buffers in 488 nets
+   second design repair          75 buffers in 116 nets
+   setup repair                  626 endpoints from -1.940 ns; 419 buffers,
+                                 650 cells resized; 57 rebuffer cells removed
+   hold repair                   299 delay buffers
+   end of round 1                wns_slow -0.497  tns_slow -0.714
+                                 sram_input_setup_slow -0.040
+   round 2                       design repair 7 buffers in 79 nets;
+                                 setup repair on 21 endpoints from -0.040 ns,
+                                 29 buffers; hold repair 3 buffers
+
+and at the end of the stage:
+
+.. code-block:: text
+
+   wns_slow                 0.037
+   tns_slow                 0.000
+   hold_slow                0.190
+   hold_fast                0.080
+   sram_read_slow           1.391
+   sram_input_setup_slow    0.728
+   sram_input_hold_slow     0.197
+   sram_input_hold_fast     0.081
+
+with 74% utilization of the core (decap and fill in every free site
+aside). The second round took the stage from -0.497 ns to +0.037 ns.
+The settings now carry these capacity adjustments (``flow/settings.tcl``).
+groute_59 is the route stage of the committed flow (it ran with the
+congestion count's earlier limit of 100, which no route of the stage
+reached, so the committed limit of 0 gives the same stage); the stages
+before it are signoff_6's, which equal signoff_5's. Its detailed route is droute_5.
