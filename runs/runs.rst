@@ -90,6 +90,15 @@ droute_3 (on groute_53)    droute            -2.117    -105.317  -0.041    0    
 eco_2 (on droute_3)        eco, slew pass    -1.702    -56.835   -0.089    0           4          not recorded
 signoff_3 (stopped)        droute, clean     -2.047    -98.525   -0.045    0           2          not recorded
 signoff_3 ECO (stopped)    eco, clean        -3.189    -188.850  -0.044    0           4          not recorded
+signoff_4 (full sign-off)  sign-off, clean   -4.092              -0.034    0           4          1,162,686
+groute_54 (rc fitted)      groute            -1.193    -8.982    +0.064    0                      not recorded
+groute_55 (stopped)        groute, GRT-0114                                                       not recorded
+groute_56 (stopped)        groute, GRT-0114                                                       not recorded
+groute_57 (stopped)        groute, band      -2.889                                           not recorded
+signoff_5 (stopped)        groute, overflow  -0.157    -0.344    +0.072    22                     not recorded
+signoff_6 (stopped)        groute, repair    -6.751                        20                     not recorded
+groute_58 (stopped)        groute, overflow                                                       not recorded
+groute_59                  groute            +0.037    0.000     +0.080    0                      not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -121,7 +130,13 @@ upper-level sinks; droute_3 and eco_2 follow it, with the flow's
 extraction in the timing columns and the router's count in the DRC
 column; signoff_3's rows are the detailed route and the ECO of the clean-clone
 run, which ended before its final stage. These are
-described in ``droute_3.rst``.
+described in ``droute_3.rst``. signoff_4 onwards are described in
+``droute_4.rst``: signoff_4's timing and DRC columns are the full sign-off
+run's worst setup (func, slow), worst hold (shift, fast) and the routing
+check's shorts, its area the sign-off cell area; groute_54 to groute_59
+are route-stage runs, signoff_5's timing columns its clock stage's,
+groute_57's and signoff_6's WNS their first global route's before
+repair.
 
 2. Records
 ==========

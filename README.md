@@ -9,29 +9,26 @@ quantizer and packer send the codes on a 32-bit valid/ready port. Control
 is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
-**The block is not signed off.** It has been taken through placement,
-scan stitching, spare-cell placement, the clock tree, global and detailed
-routing, fill and a trial sign-off run on an earlier route (droute_1 and
-signoff_1, `runs/droute_1.rst`), whose causes were then changed in the
-flow: SRAM clocks from a gated tree (review R31), slew repair on a low
-estimate (R32), scan-shift constraints (R33), the core reset tree's weak
-buffers (R34), registers on upper clock-tree levels (R35) and square fill
-that left Metal2 and Metal3 under 35% (R36; region fill reads 40.19% and
-41.01% and leaves TM2.c as the only density item on the same layout).
-With these changes the flow routes cleanly at global route and to two or
-three Metal5 shorts with SRAM supply straps in detailed routing
-(droute_3, and the clean-clone run signoff_3, `runs/droute_3.rst`), but
-the extracted setup is -2.05 ns: long nets from the BIST gather registers
-come out of detailed routing over their capacitance limit, and the ECO on
-the routed database (eco_2) buffers them while its rerouting lengthens
-others (-1.70 ns after it). The next change is a wire-length limit in
-the route stage's repair, which has not been run. `make signoff` from a
-clean checkout (signoff_3) rebuilt through detailed routing; its ECO
-stage first stopped for want of room for a hold delay cell (now reported
-and passed over); run again it routed to four Metal5 shorts at -3.189 ns
-setup, worse than before it, and the run was stopped in its final
-stage before the session's end, so no final database, GDS, views or sign-off report of the
-present flow exists yet. RTL freeze is declared below. Every open item stands in `signoff/pending` or in the table below.
+**The block is not signed off.** `make signoff` from a clean checkout
+has produced a filled GDS, the hand-off views and a full sign-off report
+in every mode (signoff_4, `runs/droute_4.rst`, Section 5; its early
+stages were built by signoff_3, `runs/droute_3.rst`): SIGNOFF FAIL. It
+passes the bench on the final netlist with every macro's BIST, equiv,
+power (116.91 mW), IR (13.77 mV, 1.15%), crossings, coverage, mutants,
+constraints, structure and placement, and its DRC check finds only TM2.c
+(R13). Open are setup (-4.092 ns at the slow corner, 261 endpoints) with
+72 slew and 36 capacitance pins over, four Metal5 shorts with the SRAM
+grid's straps (routing and LVS), 18 nets over their antenna ratio, one
+clock pin at 172.9 ps against 150, 34 ps of hold at a scan input in
+shift, and the rtl check. Their causes were found and the flow changed
+(`runs/droute_4.rst`): the global-route estimate took Metal5 at 0.086
+fF/um where extraction reads 0.200, so long nets over the macros went
+unrepaired (R37, fitted values in `flow/rc.tcl`, and a second repair
+round at global route); Yosys's widened memory words gave registers the
+names of other bits, which the rtl check paired wrongly (R39); and no
+repair saw the scan inputs' shift-mode hold (R40). The Metal5 shorts at
+the macros' pin edges have no fix yet (R38). SIGNOFF6_STATUS Every open
+item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
 
@@ -40,6 +37,8 @@ present flow exists yet. RTL freeze is declared below. Every open item stands in
 ![Layout of droute_1, groute_49 after detailed routing, as signoff_1 judged it](runs/droute_1.png)
 
 ![Layout of droute_3, groute_53 after detailed routing (flow/image.py on its DEF)](runs/droute_3.png)
+
+![Final layout of signoff_4 after the ECO and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_4.png)
 
 ## Targets and results
 
@@ -50,21 +49,21 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −1.226 ns at the end of groute_49's route stage (estimate); −3.061 ns (TNS −162.8) in the flow's extraction of droute_1; −3.943 ns with 308 of 20,112 endpoints missing at sign-off on droute_1 without the ECO (signoff_1), behind slew misses (R32); on the present flow −2.047 ns (TNS −98.5) in the flow's extraction of the clean-clone route (signoff_3) and −1.702 ns after the ECO's slew pass on droute_3 (eco_2) | `runs/groute_36.rst`, `runs/droute_1.rst`, `runs/droute_3.rst` |
-| Hold, both corners | ≥ 0 | −0.225 ns slow, −0.384 ns fast at the end of groute_49's route stage; −0.350 ns fast in func (10 endpoints) at sign-off on droute_1 without the ECO, and −2.133 ns in shift at D inputs before the shift constraints changed; with the present constraints the shift misses are the same scan-input ones (signoff_2, R33); on the present flow −0.045 ns fast after detailed routing (signoff_3, flow extraction) | `runs/groute_36.rst`, `runs/droute_1.rst`, `runs/droute_3.rst` |
-| Routing | no overflow, no DRC | no global-route overflow (groute_49); droute_1 ended after 64 iterations with one Metal5 short of a signal net with a VDD strap, which sign-off's routing and LVS checks report; the present flow's detailed route leaves two Metal5 shorts with an SRAM VDD strap (signoff_3), and the ECO's route on droute_3 four with supply straps (eco_2) | `runs/droute_1.rst`, `runs/droute_3.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | 287 slew and 122 capacitance pins over at the slow corner, worst 5.931 ns against 2.507 and 627.5 fF against 300 (signoff_1); after the ECO's slew pass on droute_3, 61 slew and 13 capacitance pins over in the flow's extraction (eco_2) | `runs/droute_1.rst`, `runs/droute_3.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 55,826 cells with ties on the current RTL (44,169 logic cells on the earlier RTL) | `build/flow/reports/synth_stat.txt`, `runs/synth_cells.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). SIGNOFF6_SETUP | `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
+| Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40) | `runs/droute_4.rst` |
+| Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; the route stage's first global route of the present flow leaves 20 to 22 gcells over by one track at SRAM pin edges for the detailed router (signoff_5, signoff_6) | `runs/droute_4.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4) | `runs/droute_4.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,811 cells at sign-off (signoff_4); 55,449 after synthesis with unwidened memory words (synth_2) | `runs/signoff.csv`, `runs/droute_4.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 594 and 595 flops, 13 lockup latches, none ending on a synchronizer or an element without reset (stitched database of groute_49); flushed in simulation on the earlier stitched netlist | `flow/stitch.tcl`, `runs/stitch_1.rst`, `scripts/scan_shift.sh` |
-| Spare cells | every point within 150 um of a cluster | worst point 148.4 um on the spare-cell database of groute_49, 162 clusters | `scripts/check_spares.tcl` |
+| Scan | 16 chains balanced within 5% | 16 chains of 593 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_4's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/droute_4.rst` |
+| Spare cells | every point within 150 um of a cluster | worst point 148.4 um, 162 clusters, on signoff_4's final database | `scripts/check_spares.tcl` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below | `signoff run --only mutants`, with the bench of this commit |
-| Gate-level bench | every run on both netlists | all 11 runs pass on the synthesized netlist; on signoff_1's final netlist only `mbist_diag` passes, because two SRAMs were clocked from a gated tree (R31, since changed) | `runs/droute_1.rst` |
-| Memory BIST | passes on the final netlist | `mbist_diag` passes on signoff_1's final netlist and prints every macro's result lines; `mbist` fails there in its data check after the BIST (R31) | `runs/droute_1.rst`, `runs/gatesim_1.rst` |
-| Static IR drop | 1.6% at the workload's power | not measured: the workload failed on signoff_1's final netlist (R31) | |
-| DRC, LVS, antennas, density | clean on the filled GDS | signoff_1: the DRC deck finds only density items (Metal2, Metal3 and Metal5 at 26.89%, 31.54% and 33.15% against 35%, 7 windows of 800 um, and TM2.c, R13), Activ, GatPoly and Metal1 pass at 36.96%, 20.77% and 38.86%; LVS finds the one short; 59 nets over their antenna ratio. The committed fill gives 31.03%, 34.19% and 46.98% on the same layout, with one Metal2 window short (density deck alone); with region fill on Metal2 and Metal3 the density deck reads 40.19% and 41.01% on the same layout and reports TM2.c alone (fill_3) | `runs/droute_1.rst`, `runs/droute_3.rst` |
+| Gate-level bench | every run on both netlists | all 11 runs from four starts each pass on signoff_4's final netlist and on the synthesized one | `runs/droute_4.rst`, Section 5 |
+| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` run on signoff_4's final netlist; `mbist_diag` prints each injected fault's lines | `runs/droute_4.rst`, Section 5 |
+| Static IR drop | 1.6% at the workload's power | 13.77 mV, 1.15%, at 116.91 mW with the ten supply pins as sources (signoff_4) | `runs/droute_4.rst`, `runs/signoff.csv` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_4's filled GDS, so every other density and window rule passes; LVS finds two shorts (R38); 18 nets over their antenna ratio, worst 281.65 against 200 on Metal3 | `runs/droute_4.rst` |
 
 ## RTL freeze
 
@@ -88,7 +87,9 @@ reads:
 | Starting utilization of the free core | 52.85% |
 
 After freeze an RTL change needs a reason from a report, a review row or a
-failing test. CI runs coverage among its sign-off groups (`make ci`).
+failing test. The freeze holds: the later changes of `runs/droute_4.rst` are to the
+flow, among them synthesis's memory inference (R39), which keeps the
+RTL and changes only the netlist's register names and 0.7% of its cells. CI runs coverage among its sign-off groups (`make ci`).
 
 ## Known misses
 
@@ -102,20 +103,26 @@ failing test. CI runs coverage among its sign-off groups (`make ci`).
 - No bench run forces a regional BIST read-data register, so the rule that
   a fault there is never charged to another region's macro rests on the
   RTL as read (review R24).
-- The hand-off views (`make views`) and `make signoff` have never run.
-  The IR and power checks have no figure yet, since the only final
-  netlist failed the workload (R31). The IR sources in
-  `signoff/tbaq.toml` are the supply pins' centres as the grid stage
-  places them on this die.
-- The core reset's release missed recovery at 68 registers by up to
-  0.478 ns, and one clock pin's slew was 206.98 ps against 150 ps at the
-  typical corner (signoff_1). The flow now sizes the reset trees (R34,
-  +3.105 ns in droute_3's extraction) and buffers registers on upper
-  clock-tree levels (R35); sign-off has not judged either yet.
-- The ECO on the routed database does not close the long nets: its
+- The IR sources in `signoff/tbaq.toml` are the supply pins' centres as
+  the grid stage places them on this die; the chip's bumps are not known
+  here.
+- One clock pin, `u_alloc.ring[0][855]_reg/CLK`, reads 172.9 ps of slew
+  against 150 at the typical corner (signoff_4); its cause has not been
+  looked into.
+- The ECO on the routed database does not close long nets: its
   rerouting lengthens other gather-register nets past their limits
-  (eco_2, `runs/droute_3.rst`, Section 7), and one SRAM address pin of
-  the clean-clone run found no room for a hold delay cell within 60 um.
+  (eco_2, `runs/droute_3.rst`, Section 7; signoff_4), and one SRAM address
+  pin of the clean-clone run found no room for a hold delay cell within
+  60 um. Its antenna diodes load weak long nets: the worst slew pin of
+  signoff_4 is a diode's input (5.189 ns). The route stage's repair on the
+  corrected estimate (R37) is meant to leave it less to do.
+- The Metal5 shorts at the macros' pin edges (R38) have no fix: a band of
+  held-back Metal5 capacity there slowed the route stage's incremental
+  global route past 44 minutes, and on Metal2 to Metal4 the router's
+  region adjustment underflowed (`runs/droute_4.rst`, Section 4).
+- Yosys's synth script is run as its steps with one option changed
+  (`memory -nowiden`, R39); a Yosys release that changes that script
+  needs the list in `flow/synth.tcl` brought in line.
 - The flow's own timing after extraction was first read in the session
   that extracted, which gave +1.299 ns of setup where the written SPEF
   gives -3.061 ns; the flow now reads its SPEF back before it reports
@@ -123,17 +130,20 @@ failing test. CI runs coverage among its sign-off groups (`make ci`).
   found.
 - The first ECO's detailed route did not converge in ten iterations
   with 93 buffers placed beside their drivers, 22 of them within
-  82 x 72 um (`runs/droute_1.rst`, Section 4); the ECO on the flow with
-  the route stage's margin has not been judged yet.
+  82 x 72 um (`runs/droute_1.rst`, Section 4); the present ECO routes to
+  four shorts (signoff_4).
 - The route stage's design repair once re-routed the nets of every
   repeater it inserted, and on groute_25's overflowing route it ran
   2 h 10 min without finishing (a probe, `runs/groute_24.rst`, Section 4).
   The stage now repairs outside the router's incremental mode, and on
   groute_49's route it ran to its end in 13 min 38 s
   (`runs/groute_36.rst`, Section 4).
-- The global route of the committed flow has no overflow, but the runs
-  swing widely with small changes (18 to 126 overflows for changes that
-  should not matter, `runs/groute_36.rst`), so its margin is not known.
+- The global route has little margin: the runs swing widely with small
+  changes (18 to 126 overflows for changes that should not matter,
+  `runs/groute_36.rst`), and the present flow's first route leaves 20 to
+  22 gcells over by one track at SRAM pin edges, which the route stage
+  passes to the detailed router (up to 100, `runs/droute_4.rst`,
+  Section 8).
 - The mutant check's proofs of equivalence take about 12.5 minutes here;
   a CI runner once stopped them at 15 minutes, which counted the proved
   mutants as survivors. The patience is now 6 (30 minutes).
@@ -174,8 +184,9 @@ simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
-about 28 minutes on this machine on 24 December 2026 (28 min 2 s at
-commit "Add the layout picture of droute_3", beside a flow run), 20 of them in the mutant check. `make place` builds the
+about 28 minutes on this machine on 24 December 2026 (27 min 45 s at
+commit "Let the route stage pass a few congested gcells to the detailed
+router", beside a flow run), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
