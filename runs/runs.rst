@@ -94,7 +94,7 @@ signoff_4 (full sign-off)  sign-off, clean   -4.092              -0.034    0    
 groute_54 (rc fitted)      groute            -1.193    -8.982    +0.064    0                      not recorded
 groute_55 (stopped)        groute, GRT-0114                                                       not recorded
 groute_56 (stopped)        groute, GRT-0114                                                       not recorded
-groute_57 (stopped)        groute, band      -2.889                                          not recorded
+groute_57 (stopped)        groute, band      -2.889                                               not recorded
 signoff_5 (stopped)        groute, overflow  -0.157    -0.344    +0.072    22                     not recorded
 signoff_6 (stopped)        groute, repair    -6.751                        20                     not recorded
 groute_58 (stopped)        groute, overflow                                                       not recorded
