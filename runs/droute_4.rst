@@ -386,3 +386,19 @@ groute_59 is the route stage of the committed flow (it ran with the
 congestion count's earlier limit of 100, which no route of the stage
 reached, so the committed limit of 0 gives the same stage); the stages
 before it are signoff_6's, which equal signoff_5's. Its detailed route is droute_5.
+
+11. Detailed route of groute_59 (droute_5, not finished)
+========================================================
+
+``flow/droute.tcl`` on groute_59's database, eight threads, from 19:47
+UTC. The violation count went 36,701, 16,698, 15,153, 2,319, 1,613, 1,113,
+758 and 664 over the first eight iterations, against droute_3's 33,148,
+13,797, 12,398, 1,023, 214, 111, 49 and 13, and the eighth iteration ended
+about 70 minutes in. The route was still running when the session's
+records were written, and it ends with the session, so it has no final
+count, extraction or layout picture. Its slower convergence follows a
+denser route: 74% of the core is taken by cells (decap and fill aside),
+the stage added 448 setup buffers (419 and 29 in its two rounds) and 302
+hold buffers, and Metal2, which every
+cell pin reaches, is held back by 0.25 where it was 0.3. Whether the
+count falls to the Metal5 shorts alone, as droute_3's did, is not known.

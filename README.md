@@ -27,7 +27,15 @@ unrepaired (R37, fitted values in `flow/rc.tcl`, and a second repair
 round at global route); Yosys's widened memory words gave registers the
 names of other bits, which the rtl check paired wrongly (R39); and no
 repair saw the scan inputs' shift-mode hold (R40). The Metal5 shorts at
-the macros' pin edges have no fix yet (R38). SIGNOFF6_STATUS Every open
+the macros' pin edges have no fix yet (R38). The changed flow has had no full sign-off run yet: its clean runs
+signoff_5 and signoff_6 stopped in the route stage on one-track
+overflows at SRAM pin edges (R41), and with more Metal2 and Metal4
+capacity its route stage ends without overflow at +0.037 ns setup and
++0.080 ns hold on the corrected estimate (groute_59).
+Its detailed route (droute_5) was still running at 664 violations after
+its eighth iteration (droute_3: 13) when this session ended, so the
+changed flow has no extracted figure yet (`runs/droute_4.rst`,
+Section 11). Every open
 item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
@@ -49,7 +57,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). SIGNOFF6_SETUP | `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). On the present flow +0.037 ns at the end of the route stage (groute_59, estimate with the fitted capacitance). Its detailed route did not finish (droute_5). | `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
 | Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40) | `runs/droute_4.rst` |
 | Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; the route stage's first global route of the present flow leaves 20 to 22 gcells over by one track at SRAM pin edges for the detailed router (signoff_5, signoff_6) | `runs/droute_4.rst` |
 | Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4) | `runs/droute_4.rst` |
@@ -138,6 +146,10 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   The stage now repairs outside the router's incremental mode, and on
   groute_49's route it ran to its end in 13 min 38 s
   (`runs/groute_36.rst`, Section 4).
+- The present flow's detailed route (droute_5) converges more slowly
+  than droute_3's (664 violations after eight iterations against 13) and
+  had not finished when the session ended; its shorts, extraction and
+  the ECO on it are not known (`runs/droute_4.rst`, Section 11).
 - The global route has little margin: the runs swing widely with small
   changes (18 to 126 overflows for changes that should not matter,
   `runs/groute_36.rst`), and the present flow's first route leaves 20 to
