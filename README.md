@@ -58,7 +58,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
 | Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). On the present flow +0.037 ns at the end of the route stage (groute_59, estimate with the fitted capacitance). Its detailed route did not finish (droute_5). | `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
-| Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40) | `runs/droute_4.rst` |
+| Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40); on the present flow +0.080 ns fast with the scan inputs timed, at the end of the route stage (groute_59, estimate) | `runs/droute_4.rst` |
 | Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; the route stage's first global route of the present flow leaves 20 to 22 gcells over by one track at SRAM pin edges for the detailed router (signoff_5, signoff_6) | `runs/droute_4.rst` |
 | Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4) | `runs/droute_4.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,811 cells at sign-off (signoff_4); 55,449 after synthesis with unwidened memory words (synth_2) | `runs/signoff.csv`, `runs/droute_4.rst` |
