@@ -392,9 +392,9 @@ before it are signoff_6's, which equal signoff_5's. Its detailed route is droute
 
 ``flow/droute.tcl`` on groute_59's database, eight threads, from 19:47
 UTC. The violation count went 36,701, 16,698, 15,153, 2,319, 1,613, 1,113,
-758 and 664 over the first eight iterations, against droute_3's 33,148,
-13,797, 12,398, 1,023, 214, 111, 49 and 13, and the eighth iteration ended
-about 70 minutes in. The route was still running when the session's
+758, 664 and 567 over the first nine iterations, against droute_3's
+33,148, 13,797, 12,398, 1,023, 214, 111, 49 and 13 over its first eight,
+and the ninth iteration ended about 95 minutes in. The route was still running when the session's
 records were written, and it ends with the session, so it has no final
 count, extraction or layout picture. Its slower convergence follows a
 denser route: 74% of the core is taken by cells (decap and fill aside),

@@ -32,8 +32,8 @@ signoff_5 and signoff_6 stopped in the route stage on one-track
 overflows at SRAM pin edges (R41), and with more Metal2 and Metal4
 capacity its route stage ends without overflow at +0.037 ns setup and
 +0.080 ns hold on the corrected estimate (groute_59).
-Its detailed route (droute_5) was still running at 664 violations after
-its eighth iteration (droute_3: 13) when this session ended, so the
+Its detailed route (droute_5) was still running at 567 violations after
+its ninth iteration (droute_3: 9 after its tenth) when this session ended, so the
 changed flow has no extracted figure yet (`runs/droute_4.rst`,
 Section 11). Every open
 item stands in `signoff/pending` or in the table below.
@@ -147,7 +147,8 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   groute_49's route it ran to its end in 13 min 38 s
   (`runs/groute_36.rst`, Section 4).
 - The present flow's detailed route (droute_5) converges more slowly
-  than droute_3's (664 violations after eight iterations against 13) and
+  than droute_3's (567 violations after nine iterations, where droute_3
+  had 13 after eight) and
   had not finished when the session ended; its shorts, extraction and
   the ECO on it are not known (`runs/droute_4.rst`, Section 11).
 - The global route has little margin: the runs swing widely with small
@@ -196,9 +197,9 @@ simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
-about 28 minutes on this machine on 24 December 2026 (27 min 45 s at
-commit "Let the route stage pass a few congested gcells to the detailed
-router", beside a flow run), 20 of them in the mutant check. `make place` builds the
+about 28 minutes on this machine on 24 December 2026 (28 min 43 s at
+commit "Align the run table", the last one that changed the flow, beside
+a detailed route), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
