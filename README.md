@@ -198,7 +198,7 @@ router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
 about 28 minutes on this machine on 24 December 2026 (28 min 43 s at
-commit "Align the run table", the last one that changed the flow, beside
+commit "Align the run table", which holds the present flow, beside
 a detailed route), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
