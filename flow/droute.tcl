@@ -13,8 +13,11 @@ routing_setup
 # detailed router is given the signal range alone; it takes its layers from
 # set_routing_layers, since its own layer options are withdrawn (DRT-0509).
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+# The violation report is written after every iteration as well, so that a
+# run that converges slowly shows where its violations lie while it runs.
 detailed_route \
     -output_drc           $report_dir/droute_drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter      64 \
     -verbose              1
 
