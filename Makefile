@@ -117,9 +117,11 @@ $(BUILD)/droute.odb: $(BUILD)/groute.odb $(STAMPS)/droute.md5
 
 # Fanout, slew, capacitance and hold repair on the routed database, from
 # the parasitics that the detailed routing stage extracted, with one
-# detailed route of the changed nets
+# detailed route of the changed nets, in two passes: the second repairs
+# what the first pass's routes and new nets left (flow/eco.tcl)
 $(BUILD)/eco.odb: $(BUILD)/droute.odb $(STAMPS)/eco.md5
-	$(call run,eco,env ECO_PASS=all $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_1,env ECO_PASS=all ECO_FROM=droute ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,env ECO_PASS=all ECO_FROM=eco_1 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)

@@ -19,6 +19,21 @@
 #         setup margin is taken out again and the miss is reported.
 #   all   from droute to eco: both, in one session and one detailed route.
 #
+# ECO_FROM and ECO_TO, when given, name the databases that a pass reads and
+# writes instead. The flow runs "all" twice, from droute to eco_1 and from
+# eco_1 to eco: the first pass's detailed route gives its changed nets new
+# wires, and signoff_4's final database held slew, capacitance and antenna
+# misses on nets that its single pass had routed again or made (18 antenna
+# nets, 15 of them not in the pass's own antenna report;
+# u_gather_buf_1.gathered[31]_reg/Q at 0.68 pF after the pass, where the
+# detailed route had left it within its limit). The second pass repairs
+# those from the first pass's extraction. A second pass on signoff_4's ECO
+# database (eco_3, runs/signoff_7.rst) took the flow's extracted setup from
+# -3.190 to -0.912 ns, the pins over their slew or capacitance limit from
+# 39 to 2 and the nets over an antenna ratio from 18 to 6. New cells take
+# the name of the database that the pass writes, so that the passes' names
+# differ.
+#
 # Each pass reads the parasitics that the stage before it extracted and
 # wrote, since timing in the session that extracts differs from the written
 # file read back (groute_49's route). In "all", hold is repaired after the
@@ -46,6 +61,16 @@ switch -- $eco_pass {
     all     { set eco_from droute;   set eco_to eco }
     default { error "ECO_PASS must be slew, hold or all, not $eco_pass" }
 }
+if {[info exists ::env(ECO_FROM)]} {
+    set eco_from $::env(ECO_FROM)
+}
+if {[info exists ::env(ECO_TO)]} {
+    set eco_to $::env(ECO_TO)
+}
+if {$eco_from eq $eco_to} {
+    error "ECO: the pass would write $eco_to over the database that it reads"
+}
+puts "ECO pass $eco_pass from $eco_from to $eco_to"
 
 load_stage $eco_from
 set ::clock_tree_built 1
@@ -381,7 +406,7 @@ foreach name [fanout_violators] {
             set target [list $miss $x $y]
         }
     }
-    set buffer_name eco_buf_[incr eco_count]
+    set buffer_name ${eco_to}_buf_[incr eco_count]
     set inst [insert_cell $net_name $far_pins sg13g2_buf_8 $buffer_name]
     set where [place_in_spacers $inst [lindex $target 1] [lindex $target 2]]
     touch $net_name
@@ -441,7 +466,7 @@ dict for {key pins} $groups {
         set cell sg13g2_buf_8
         set reason "[llength $loads] loads"
     }
-    set buffer_name eco_buf_[incr eco_count]
+    set buffer_name ${eco_to}_buf_[incr eco_count]
     set inst [insert_cell $net_name $loads $cell $buffer_name]
     set where [place_in_spacers $inst $x $y]
     touch $net_name
@@ -493,7 +518,7 @@ foreach name [hold_misses] {
         }
         set setup [worst_slack_at $name max]
         set net_name [get_full_name [get_nets -of_objects $pin]]
-        set buffer_name eco_hold_[incr hold_count]
+        set buffer_name ${eco_to}_hold_[incr hold_count]
         set inst [insert_cell $net_name [list $pin] $eco_delay_cell $buffer_name]
         set after_setup [worst_slack_at $name max]
         if {$after_setup < $eco_setup_margin && $after_setup < $setup} {
@@ -561,9 +586,15 @@ dict for {pin_name net_name} $antenna_pins {
         error "ECO: antenna pin $pin_name not found"
     }
     lassign [pin_location $pin] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] eco_${eco_pass}_diode_[incr diode_count]]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] ${eco_to}_diode_[incr diode_count]]
     [$inst findITerm A] connect $net
-    set where [place_in_spacers $inst $x $y]
+    if {[catch {place_in_spacers $inst $x $y} where]} {
+        # The miss is then left to the final antenna check and sign-off
+        odb::dbInst_destroy $inst
+        incr diode_count -1
+        puts "ECO: no room for a diode at $pin_name ($where)"
+        continue
+    }
     touch [$net getName]
     puts "ECO diode [$inst getName] on [$net getName] for $pin_name at $where"
 }

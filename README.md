@@ -203,7 +203,7 @@ a detailed route), 20 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
-cells and antenna diodes, with one detailed route), and `make signoff` rebuilds to the filled GDS,
+cells and antenna diodes, in two passes of one detailed route each), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2). `make fourstate` and `make scan-sim`
