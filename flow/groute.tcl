@@ -53,13 +53,22 @@ proc congested_gcells {report} {
 }
 
 # The router writes a report only when some gcell overflows, so each
-# report is deleted before its route and a missing one reads as none.
+# report is deleted before its route and a missing one reads as none. An
+# incremental route can end congested without writing its report: on
+# groute_60's route stage the route after the timing repair warned
+# GRT-0115 and left no report, and the count read 0. The router's own
+# lines are therefore read as well, and its congestion warning counts as
+# at least one congested gcell.
 proc route_and_count {report args} {
     file delete -force $report
-    global_route {*}$args -allow_congestion -congestion_report_file $report
+    tee -variable route_log [list global_route {*}$args -allow_congestion -congestion_report_file $report]
     set count 0
     if {[file exists $report]} {
         set count [congested_gcells $report]
+    }
+    if {$count == 0 && [regexp {GRT-0115} $route_log]} {
+        puts "Global router reports congestion (GRT-0115) and wrote no report to [file tail $report]"
+        set count 1
     }
     puts "Congested gcells after [file tail $report]: $count"
     return $count

@@ -26,10 +26,10 @@ signoff_7     ``make signoff`` in a clean clone of commit "Write the
 eco_3         ``flow/eco.tcl`` as a second pass (``ECO_FROM=eco``,
               ``ECO_TO=eco_2``) on signoff_4's ECO database and its
               extraction, four threads
-droute_6      ``flow/pdn.tcl`` with the supply straps kept 16 um from each
-              macro's pin edge (Section 4) on signoff_7's floorplan
-              database, then the placement, scan, spare-cell, clock,
-              route and detailed-route stages as committed
+groute_60     ``flow/pdn.tcl`` with the supply straps kept 16 um from each
+              macro's pin edge (Section 3) on signoff_7's floorplan
+              database, then the placement, scan, spare-cell, clock and
+              route stages as committed; stopped in its route stage
 ============  ===========================================================
 
 2. Second ECO pass (eco_3)
@@ -68,3 +68,50 @@ before routing. The flow now runs the ECO twice (``Makefile``,
 ``flow/eco.tcl``); each pass names its cells after the database that it
 writes. A pass that would write the database that it reads stops with
 ``ECO: the pass would write eco over the database that it reads`` (tried).
+
+3. Supply straps clear of the pin edges (groute_60)
+===================================================
+
+Every short of signoff_4 lies on the SRAM grid's Metal5 strap nearest a
+macro's pin edge (review R38). The strap offsets of ``flow/pdn.tcl`` are
+taken from each macro's lower edge, so they fall at different distances
+from the pin edges. Read from signoff_7's grid database (``pdn.odb``), the
+nearest strap lies 0.87 um from the pin edge of the two-port macros
+turned MX (``fft_d128``, ``fft_d64``, ``fft_d32``, ``power_0``), 5.24 um
+from that of the 512x64 macros turned MX and 8.9 um from that of every
+macro in R0. signoff_4's four shorts are at the first kind (y = 161.46 um,
+over ``fft_d128`` and ``fft_d64``) and the last (y = 781.12 um, over
+``buf_2``). Global-route gcells are 7.2 um square from the origin (the
+guides of groute_59), so each of these straps shares a gcell row with the
+channel beside the pin edge, or lies in the next one.
+
+groute_60 took the offset per master and orientation so that no strap
+lies within 16 um of a pin edge, which keeps the two gcell rows beside
+each edge free of straps; the grid connected every shape (``PSM-0040``),
+with the nearest strap 16.00 um from every one of the 15 pin edges. The
+placement and clock stages gave the same clock-stage report as
+signoff_7's (-0.157 ns setup, +0.072 ns hold at the fast corner). The
+first global route had no overflow after 46 congestion iterations (33 in
+groute_59) and read -6.392 ns before repair (groute_59: -5.772). The
+incremental route after the timing repair then warned
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Congested gcells after groute_congestion.rpt: 0
+
+and wrote no congestion report, so the route stage's count read 0 and
+the stage went on. After the antenna repair that followed (39 jumpers,
+34 diodes, 6 jumpers) the estimate stopped the stage:
+
+.. code-block:: text
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The count now reads the router's own lines as well, and a GRT-0115
+warning counts as at least one congested gcell (``flow/groute.tcl``).
+With a stub router the count passed a clean route and stopped both on a
+warning without a report (``Global routing left 1 congested gcells``)
+and on a report of two. The strap change is not in the flow: its route
+stage did not end, so it has no detailed route that could show whether
+the shorts go.
