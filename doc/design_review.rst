@@ -462,7 +462,10 @@ named in Section 2.
        underflowed the global router's capacity on Metal2 to Metal4
        (GRT-0114) and, on Metal5 alone, slowed its incremental route
        and left hold unrepaired; it was withdrawn.
-     - groute_55 to groute_57 (``runs/droute_4.rst``, Section 4)
+     - groute_55 to groute_57 (``runs/droute_4.rst``, Section 4);
+       groute_60 (``runs/signoff_7.rst``, Section 3), straps kept 16 um
+       from every pin edge, stopped in its route stage on a congested
+       incremental route
      - Open: four shorts in signoff_4
    * - R39
      - Yosys's memory inference joined pairs of array words into wider
@@ -504,6 +507,29 @@ named in Section 2.
        (``runs/droute_4.rst``, Sections 8 to 10)
      - Fix made; groute_59 routes without overflow in every global route
        of the stage
+   * - R42
+     - One ECO pass leaves misses on the nets that its own detailed route
+       gives new wires and on the nets of its new cells: signoff_4's
+       final database held 18 nets over an antenna ratio, 15 of them not
+       in the pass's own report, and 29 slew and 10 capacitance pins over.
+     - High
+     - The ECO runs twice, the second pass on the first pass's extraction
+       (``Makefile``, ``flow/eco.tcl``).
+     - eco_3 (``runs/signoff_7.rst``, Section 2)
+     - Fix made; on signoff_4's database the second pass took setup from
+       -3.190 to -0.912 ns, slew and capacitance pins from 39 to 2 and
+       antenna nets from 18 to 6, with fast-corner hold worse (-0.135 ns)
+       where delay cells found no room at two buffer macros
+   * - R43
+     - The route stage's congestion count read a missing report as no
+       congestion, and an incremental global route can end congested
+       (GRT-0115) without writing its report, so the stage went on over a
+       congested route.
+     - Medium
+     - The count reads the router's lines too, and a GRT-0115 warning
+       counts as a congested gcell (``flow/groute.tcl``).
+     - groute_60 and a stub router (``runs/signoff_7.rst``, Section 3)
+     - Fix made; the stub's warning alone stops the stage
 
 2. Status
 =========
