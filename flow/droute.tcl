@@ -37,7 +37,7 @@ write_spef $build_dir/droute.spef
 # Timing in the session that extracted differs from the written parasitics
 # read again (groute_49's route: setup +1.299 ns in the session, -3.061 ns
 # from the file), so the report reads the file
-read_spef $build_dir/droute.spef
+read_corner_spefs $build_dir/droute.spef
 set_propagated_clock [all_clocks]
 source $project_root/flow/report.tcl
 report_stage droute

@@ -87,7 +87,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[*]}]
-read_spef $build_dir/$eco_from.spef
+read_corner_spefs $build_dir/$eco_from.spef
 source $project_root/flow/report.tcl
 
 set block [ord::get_db_block]
@@ -664,7 +664,7 @@ write_def $build_dir/$eco_to.def
 # written parasitics back
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$eco_to.spef
-read_spef $build_dir/$eco_to.spef
+read_corner_spefs $build_dir/$eco_to.spef
 set_case_analysis 0 [get_ports scan_en]
 report_stage $eco_to
 unset_case_analysis [get_ports scan_en]

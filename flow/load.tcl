@@ -12,6 +12,7 @@ set_thread_count $threads
 proc read_kit_views {} {
     global cell_lib
     define_corners slow fast
+    set ::flow_corners {slow fast}
     foreach corner {slow fast} {
         read_liberty -corner $corner $cell_lib($corner)
         foreach lib [macro_libs $corner] {
@@ -224,4 +225,52 @@ proc size_reset_trees {} {
         }
     }
     puts "Reset tree buffers made sg13g2_buf_4: $resized"
+}
+
+# Names of the timing corners that the session defined
+proc timing_corners {} {
+    if {![info exists ::flow_corners]} {
+        error "No timing corner is defined in this session"
+    }
+    return $::flow_corners
+}
+
+# An extracted SPEF read for each corner of the session with its
+# capacitance scaled as the sign-off scales it for that corner
+# (rc_capacitance_scale): a copy with the corner's *C_UNIT is written
+# beside the file and read for that corner alone.
+proc read_corner_spefs {spef} {
+    global rc_capacitance_scale
+    foreach corner [timing_corners] {
+        if {![dict exists $rc_capacitance_scale $corner]} {
+            error "No capacitance scale for corner $corner"
+        }
+        set scale [dict get $rc_capacitance_scale $corner]
+        set scaled "[file rootname $spef]_$corner.spef"
+        set in  [open $spef]
+        set out [open $scaled w]
+        set found 0
+        while {[gets $in line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
+                puts $out [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+                set found 1
+                break
+            }
+            puts $out $line
+            if {[string match "*NAME_MAP*" $line] || [string match "*D_NET*" $line]} {
+                break
+            }
+        }
+        if {!$found} {
+            close $in
+            close $out
+            file delete $scaled
+            error "SPEF $spef has no *C_UNIT line in its header"
+        }
+        fcopy $in $out
+        close $in
+        close $out
+        read_spef -corner $corner $scaled
+        puts [format "Parasitics of %s read for corner %s with capacitance times %g" [file tail $spef] $corner $scale]
+    }
 }

@@ -1,6 +1,6 @@
 # ======================================================================
 # rc.tcl
-# Wire parasitics per layer before extraction
+# Wire parasitics per layer and corner before extraction
 # ======================================================================
 
 # Per-unit resistance from the kit's flow platform correlation. The
@@ -10,18 +10,46 @@
 # The platform's values put Metal5 at 0.086 fF/um where the extraction reads
 # 0.200, so the global-route estimate of long nets over the macros, which
 # run on Metal5, was 1.7 times too low and their repair was skipped.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.626E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.901E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.765E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.999E-04
+#
+# Layer, resistance in kOhm/um and capacitance in pF/um at the extraction
+# rules' own (nominal) values; scripts/fit_layer_cap.py reads these lines
+set layer_rc {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.626E-04
+    Metal3 1.54329E-03 1.901E-04
+    Metal4 6.31424E-04 1.765E-04
+    Metal5 6.84051E-04 1.999E-04
+}
+set via_rc {
+    Via1    2.0E-3
+    Via2    2.0E-3
+    Via3    2.0E-3
+    Via4    2.0E-3
+    TopVia1 0.4E-3
+    TopVia2 0.22E-3
+}
+set wire_rc_signal {2.07259E-03 1.73072E-04}
+set wire_rc_clock  {2.48603E-03 1.44812E-04}
 
-set_layer_rc -via Via1    -resistance 2.0E-3
-set_layer_rc -via Via2    -resistance 2.0E-3
-set_layer_rc -via Via3    -resistance 2.0E-3
-set_layer_rc -via Via4    -resistance 2.0E-3
-set_layer_rc -via TopVia1 -resistance 0.4E-3
-set_layer_rc -via TopVia2 -resistance 0.22E-3
+# rc.tcl is sourced in routing_setup's scope
+global rc_capacitance_scale
 
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+# Each timing corner takes its capacitance scaled as the sign-off's
+# extraction scales it (rc_capacitance_scale, flow/settings.tcl), so that
+# the estimate of each corner stands for that corner's extraction.
+foreach {corner scale} $rc_capacitance_scale {
+    if {$corner ni [timing_corners]} {
+        continue
+    }
+    foreach {layer resistance capacitance} $layer_rc {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+            -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {via resistance} $via_rc {
+        set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    lassign $wire_rc_signal resistance capacitance
+    set_wire_rc -corner $corner -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lassign $wire_rc_clock resistance capacitance
+    set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+}

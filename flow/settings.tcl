@@ -176,6 +176,20 @@ set supply_pin_height    20.0
 set supply_pin_gap       10.0
 
 # ======================================================================
+# Parasitics by corner
+# ======================================================================
+
+# The sign-off extracts with the kit's rule file and writes its slow
+# corner's SPEF with *C_UNIT 1.12 PF and its fast corner's with 0.88, the
+# resistance as extracted. On signoff_8's layout the flow's nominal
+# extraction gave 2.485 ns of slew at _76691_/C and -0.912 ns of setup
+# where the sign-off read 2.769 ns and -1.432 ns; read with the
+# capacitance times 1.12 it gives 2.773 ns and -1.541 ns
+# (runs/signoff_7.rst, Section 7). The flow's estimates and its reading
+# of its own extraction take the same scale for each corner.
+set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# ======================================================================
 # Routing layers
 # ======================================================================
 

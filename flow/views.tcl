@@ -3,8 +3,7 @@
 # Hand-off views of the final block
 # ======================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] load.tcl]
 
 set view_dir $build_dir/views
 file mkdir $view_dir
@@ -13,6 +12,7 @@ file mkdir $view_dir
 # take the slow clock-to-output and hide hold misses at the chip level.
 set corner $::env(VIEW_CORNER)
 define_corners $corner
+set ::flow_corners [list $corner]
 read_liberty -corner $corner $cell_lib($corner)
 foreach lib [macro_libs $corner] {
     read_liberty -corner $corner $lib
@@ -24,7 +24,9 @@ read_db $build_dir/final.odb
 set ::views_without_driver 1
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/tbaq_func.sdc
-read_spef $build_dir/final.spef
+# The corner's parasitics, with the capacitance scaled as the sign-off
+# scales it for that corner
+read_corner_spefs $build_dir/final.spef
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name tbaq_$corner $view_dir/tbaq_$corner.lib

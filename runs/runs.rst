@@ -99,6 +99,12 @@ signoff_5 (stopped)        groute, overflow  -0.157    -0.344    +0.072    22   
 signoff_6 (stopped)        groute, repair    -6.751                        20                     not recorded
 groute_58 (stopped)        groute, overflow                                                       not recorded
 groute_59                  groute            +0.037    0.000     +0.080    0                      not recorded
+droute_5 (stopped)         droute, iter. 8                                             567        not recorded
+eco_3 (on signoff_4 ECO)   eco, second pass  -0.912    -40.144   -0.135    0           5          not recorded
+signoff_8 (eco_3)          sign-off          -1.432              -0.094    0           5          not recorded
+groute_60 (stopped)        groute, EST-0005  -6.392                                               not recorded
+signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           263        not recorded
+groute_61 (stopped)        groute, overflow  -6.000                        79                     not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -136,7 +142,15 @@ run's worst setup (func, slow), worst hold (shift, fast) and the routing
 check's shorts, its area the sign-off cell area; groute_54 to groute_59
 are route-stage runs, signoff_5's timing columns its clock stage's,
 groute_57's and signoff_6's WNS their first global route's before
-repair.
+repair. droute_5 (``droute_4.rst``, Section 11) is groute_59's detailed
+route, stopped with the session after its ninth iteration (count after
+the eighth). eco_3 onwards are described in ``signoff_7.rst``: eco_3's
+timing is the flow's extraction and its DRC column the router's count;
+signoff_8's timing and DRC columns are as signoff_4's; signoff_7's
+timing is its route stage's estimate and its DRC column the detailed
+router's count after its tenth iteration, when the records were
+written; groute_60's and groute_61's WNS and overflow columns are their
+first global route's (overflow as congested gcells).
 
 2. Records
 ==========

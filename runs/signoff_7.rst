@@ -26,6 +26,16 @@ signoff_7     ``make signoff`` in a clean clone of commit "Write the
 eco_3         ``flow/eco.tcl`` as a second pass (``ECO_FROM=eco``,
               ``ECO_TO=eco_2``) on signoff_4's ECO database and its
               extraction, four threads
+signoff_8     signoff_4's GDS rebuilt from eco_3's database: ``flow/final.tcl``,
+              ``flow/gds.py``, ``flow/fill.py`` and ``flow/image.py``,
+              then ``signoff run -j 8 signoff/tbaq.toml`` in an
+              experiment folder, where the lock was not compared and
+              with signoff_4's synthesized netlist; not a ``make
+              signoff`` of the committed flow
+groute_61     ``flow/place.tcl`` with placement blockages of 50% maximum
+              density over two channel junctions (Section 6) on
+              signoff_7's grid database, then the scan, spare-cell, clock
+              and route stages as committed; stopped in its route stage
 groute_60     ``flow/pdn.tcl`` with the supply straps kept 16 um from each
               macro's pin edge (Section 3) on signoff_7's floorplan
               database, then the placement, scan, spare-cell, clock and
@@ -115,3 +125,108 @@ warning without a report (``Global routing left 1 congested gcells``)
 and on a report of two. The strap change is not in the flow: its route
 stage did not end, so it has no detailed route that could show whether
 the shorts go.
+
+4. Sign-off of the second ECO pass (signoff_8)
+==============================================
+
+signoff_8 is signoff_4's layout with eco_3's second pass, taken through
+the final stage, the GDS stream and fill, and the full sign-off run. Its
+lines against signoff_4's:
+
+.. code-block:: text
+
+   item                          signoff_4                 signoff_8
+   setup, func, slow             -4.092 ns, 261 endpoints  -1.432 ns, 239 endpoints
+   hold, func, fast              +0.011 ns                 -0.094 ns, 5 endpoints
+   hold, shift, fast             -0.034 ns (scan_in[4])    -0.094 ns, 5 endpoints
+   slew pins over, slow          72                        41
+   capacitance pins over, slow   36                        24
+   antenna nets                  18 (worst 281.65)         6 (worst 617.26)
+   Metal5 shorts                 4                         5
+   clock slew, typical           172.9 ps                  173.68 ps
+   power, workload               116.91 mW                 117 mW (1.17e-01 W)
+   IR drop                       13.77 mV, 1.15%           13.8 mV, 1.15%
+
+and every other item as before: bench on the final netlist, gatesim,
+equiv, crossings, coverage, mutants, grid, macros, power and IR pass,
+and the rtl check fails on signoff_4's netlist, whose register names are
+those that review R39 changed. The setup path is the one of signoff_4
+from the next register, ``u_gather_buf_1.gathered[16]_reg/Q`` to
+``u_test.u_mbist.u_diag.addr_short_2[3]_reg/D``. The hold misses are
+``u_buffer.half_din[0][58]_reg/Q`` to ``u_buffer.buf_7.u_macro/A_DIN[10]``
+and its neighbours, the SRAM inputs at which eco_3 found no room for a
+delay cell. The worst antenna net is ``net28687`` at
+``u_buffer.buf_4.u_macro/A_DIN[57]``, a macro input whose net eco_3 routed
+again, and that net is also the worst slew pin (1.4 ns against 0.5952)
+and one of the five shorts.
+
+Every one of the five shorts lies on the Metal5 strap nearest a macro's
+pin edge (the gaps of Section 3):
+
+.. code-block:: text
+
+   VDD to _26132_           (168.920, 161.460)   fft_d128, MX, strap 0.87 um from the edge
+   VDD to _26136_           (906.920, 161.460)   fft_d64, MX, 0.87 um
+   VDD to eco_2_buf_1_net   (2018.840, 736.020)  power_0, MX, 0.87 um
+   VDD to net28687          (73.800, 1190.480)   buf_4, MX, 5.24 um
+   VSS to _14020_           (519.880, 781.120)   buf_2, R0, 8.9 um
+
+The layout picture is ``signoff_8.png`` (``flow/image.py`` on its DEF).
+
+5. Detailed route of the present flow (signoff_7)
+=================================================
+
+signoff_7 rebuilt synthesis through the route stage from a clean clone in
+32 minutes, with the same route-stage figures as groute_59 (+0.037 ns
+setup, +0.080 ns hold at the fast corner on the estimate, no congested
+gcell in any global route), and started its detailed route at 22:34 UTC.
+The violation count after each iteration, against droute_5's on the same
+route:
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4     5    6    7    8    9    10
+   signoff_7   36471  16670  15354  2410  1541  995  545  476  336  329  263
+   droute_5    36701  16698  15153  2319  1613  1113 758  664  567
+
+The ninth and tenth iterations each took over half an hour in one
+thread. The router now writes its report after every iteration
+(``-drc_report_iter_step 1``), and the reports show where the count
+stays. Of the violations after the seventh, ninth and tenth iterations,
+399 of 476, 274 of 329 and 214 of 263 lay in one window of 100 by 75 um
+(x 1675 to 1775 um, y 725 to 800 um):
+
+.. code-block:: text
+
+   after iteration 7     Short 330, Metal Spacing 146
+                         Metal2 331, Metal3 73, Metal5 39, Metal4 33
+   50 um squares         (1700, 750) 272, (1700, 700) 59, (1650, 700) 46,
+                         (1600, 750) 22, (1750, 700) 15, (800, 700) 15
+
+That is the east channel between ``u_buffer.buf_3`` (east edge
+1653.76 um) and ``u_power.power_0`` (west edge 1750.56 um), just north
+of power_0's pin edge (737.99 um) and level with buf_3's (771.12 um),
+and, second, the gap between buf_2 and buf_3 at the same height. The
+nets of the hot spot are mostly the FFT's (``u_fft.g_pair[2]``
+twiddle outputs, delay taps) and their buffers. Read on the route
+stage's database, the cells there take 68% of the sites, as in the
+channel around them, with 22 pins per 100 um² against 19.6 in the
+channel below the buffer macros, so the router is short of tracks where
+these nets cross the channel junction rather than of sites. The route
+had not ended when the session's records were written, so signoff_7 has
+no extraction, ECO or sign-off run.
+
+6. Blocked channel junctions (groute_61)
+========================================
+
+groute_61 put placement blockages of 50% maximum density
+(``create_blockage -max_density 50``) over the two junctions of Section 5
+(x 1654 to 1750 um, y 690 to 800 um, and x 789.5 to 869 um, y 690 to
+771 um) before global placement. The placer left both regions empty of
+cells rather than half full (0 cells, where signoff_7's placement has
+344 and 217), and the first global route ended after 98 congestion
+iterations with 79 congested gcells, most of them along the pin edges of
+buf_2 and buf_3 (y = 750 to 800 um, from x = 300 to 1450 um), so the
+route stage stopped. The channel along those pin edges has little room
+to take the cells that leave the junctions; the blockages are not in the
+flow.

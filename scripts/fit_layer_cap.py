@@ -107,16 +107,19 @@ def net_capacitances(path):
 
 
 def platform_caps(path):
-    """Capacitance per um (fF) of each layer from set_layer_rc lines."""
+    """Capacitance per um (fF) of each layer, from set_layer_rc lines or
+    from the "layer resistance capacitance" lines of rc.tcl's layer_rc."""
     caps = {}
     with open(path) as handle:
         for line in handle:
             match = re.match(r"set_layer_rc -layer (\S+) .*-capacitance (\S+)", line)
+            if not match:
+                match = re.match(r"\s+(Metal\d)\s+\S+\s+(\S+)\s*$", line)
             if match and match.group(1) in LAYERS:
                 caps[match.group(1)] = float(match.group(2)) * 1e3
     missing = [layer for layer in LAYERS if layer not in caps]
     if missing:
-        fail(f"{path}: no set_layer_rc capacitance for {', '.join(missing)}")
+        fail(f"{path}: no layer capacitance for {', '.join(missing)}")
     return np.array([caps[layer] for layer in LAYERS])
 
 

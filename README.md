@@ -27,15 +27,18 @@ unrepaired (R37, fitted values in `flow/rc.tcl`, and a second repair
 round at global route); Yosys's widened memory words gave registers the
 names of other bits, which the rtl check paired wrongly (R39); and no
 repair saw the scan inputs' shift-mode hold (R40). The Metal5 shorts at
-the macros' pin edges have no fix yet (R38). The changed flow has had no full sign-off run yet: its clean runs
-signoff_5 and signoff_6 stopped in the route stage on one-track
-overflows at SRAM pin edges (R41), and with more Metal2 and Metal4
-capacity its route stage ends without overflow at +0.037 ns setup and
-+0.080 ns hold on the corrected estimate (groute_59).
-Its detailed route (droute_5) was still running at 567 violations after
-its ninth iteration (droute_3: 9 after its tenth) when this session ended, so the
-changed flow has no extracted figure yet (`runs/droute_4.rst`,
-Section 11). Every open
+the macros' pin edges have no fix yet (R38). The changed flow has had no full sign-off run yet. Its
+clean run signoff_7 (`runs/signoff_7.rst`) rebuilt through the route
+stage with groute_59's figures (no overflow, +0.037 ns setup and
++0.080 ns hold on the corrected estimate), but its detailed route stood
+at 263 violations after ten iterations, 214 of them in one 100 x 75 um
+window where the east channel meets the buffer macros' pin edges, when
+this session's records were written (Section 5). The ECO now runs twice
+(R42): on signoff_4's layout the second pass, judged by a full sign-off run
+(signoff_8, not a `make signoff` of the committed flow), took setup from -4.092 to -1.432 ns, slew pins from 72 to 41 and antenna
+nets from 18 to 6, and left 0.094 ns of hold at SRAM inputs where its
+delay cells found no room; all five of signoff_8's shorts lie on the
+Metal5 strap nearest a macro's pin edge (Section 4). Every open
 item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
@@ -48,6 +51,8 @@ item stands in `signoff/pending` or in the table below.
 
 ![Final layout of signoff_4 after the ECO and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_4.png)
 
+![Final layout of signoff_8, signoff_4's layout after the second ECO pass, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_8.png)
+
 ## Targets and results
 
 The next table gives the specification's targets against the measured
@@ -57,10 +62,10 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). On the present flow +0.037 ns at the end of the route stage (groute_59, estimate with the fitted capacitance). Its detailed route did not finish (droute_5). | `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
-| Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40); on the present flow +0.080 ns fast with the scan inputs timed, at the end of the route stage (groute_59, estimate) | `runs/droute_4.rst` |
-| Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; the route stage's first global route of the present flow leaves 20 to 22 gcells over by one track at SRAM pin edges for the detailed router (signoff_5, signoff_6) | `runs/droute_4.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4) | `runs/droute_4.rst` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). With the second ECO pass on that layout −1.432 ns, 239 endpoints (signoff_8). On the present flow +0.037 ns at the end of the route stage (groute_59 and signoff_7, estimate with the fitted capacitance); its detailed route did not finish (droute_5, signoff_7). | `runs/signoff_7.rst`, `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
+| Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40); on the present flow +0.080 ns fast with the scan inputs timed, at the end of the route stage (groute_59, estimate); −0.094 ns fast at five SRAM data inputs after the second ECO pass, where no delay cell found room (signoff_8) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
+| Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; five after the second ECO pass, each on the strap nearest a pin edge (signoff_8); the present flow's route stage has no overflow (groute_59, signoff_7), and its detailed route had 263 violations after ten iterations, 214 in one window at the east channel junction (signoff_7) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4); 41 and 24 after the second ECO pass (signoff_8) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,811 cells at sign-off (signoff_4); 55,449 after synthesis with unwidened memory words (synth_2) | `runs/signoff.csv`, `runs/droute_4.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
@@ -71,7 +76,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Gate-level bench | every run on both netlists | all 11 runs from four starts each pass on signoff_4's final netlist and on the synthesized one | `runs/droute_4.rst`, Section 5 |
 | Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` run on signoff_4's final netlist; `mbist_diag` prints each injected fault's lines | `runs/droute_4.rst`, Section 5 |
 | Static IR drop | 1.6% at the workload's power | 13.77 mV, 1.15%, at 116.91 mW with the ten supply pins as sources (signoff_4) | `runs/droute_4.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_4's filled GDS, so every other density and window rule passes; LVS finds two shorts (R38); 18 nets over their antenna ratio, worst 281.65 against 200 on Metal3 | `runs/droute_4.rst` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_4's filled GDS, so every other density and window rule passes; LVS finds two shorts (R38); 18 nets over their antenna ratio, worst 281.65 against 200 on Metal3; 6 after the second ECO pass (signoff_8) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
 
 ## RTL freeze
 
@@ -121,13 +126,24 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   rerouting lengthens other gather-register nets past their limits
   (eco_2, `runs/droute_3.rst`, Section 7; signoff_4), and one SRAM address
   pin of the clean-clone run found no room for a hold delay cell within
-  60 um. Its antenna diodes load weak long nets: the worst slew pin of
+  60 um. The second pass (R42) leaves setup at -1.432 ns and adds hold
+  misses of up to 0.094 ns at SRAM inputs of `u_buffer.buf_5` and
+  `buf_7`, where its delay cells found no room (signoff_8,
+  `runs/signoff_7.rst`, Section 4). The flow's own extraction-based
+  reports read less than the sign-off run on the same layout: -0.912 ns
+  of setup and one slew pin over after eco_3, where signoff_8 reads
+  -1.432 ns and 41 pins; the two extractions are identical (signoff_4's
+  SPEF files compared net by net in total capacitance), and the cause of the difference has
+  not been found. Its antenna diodes load weak long nets: the worst slew pin of
   signoff_4 is a diode's input (5.189 ns). The route stage's repair on the
   corrected estimate (R37) is meant to leave it less to do.
 - The Metal5 shorts at the macros' pin edges (R38) have no fix: a band of
   held-back Metal5 capacity there slowed the route stage's incremental
   global route past 44 minutes, and on Metal2 to Metal4 the router's
-  region adjustment underflowed (`runs/droute_4.rst`, Section 4).
+  region adjustment underflowed (`runs/droute_4.rst`, Section 4). Supply
+  straps kept 16 um from every pin edge (groute_60) gave a route stage
+  whose incremental route ended congested, so whether they remove the
+  shorts is not known (`runs/signoff_7.rst`, Section 3).
 - Yosys's synth script is run as its steps with one option changed
   (`memory -nowiden`, R39); a Yosys release that changes that script
   needs the list in `flow/synth.tcl` brought in line.
@@ -146,11 +162,15 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   The stage now repairs outside the router's incremental mode, and on
   groute_49's route it ran to its end in 13 min 38 s
   (`runs/groute_36.rst`, Section 4).
-- The present flow's detailed route (droute_5) converges more slowly
-  than droute_3's (567 violations after nine iterations, where droute_3
-  had 13 after eight) and
-  had not finished when the session ended; its shorts, extraction and
-  the ECO on it are not known (`runs/droute_4.rst`, Section 11).
+- The present flow's detailed route converges more slowly than
+  droute_3's: droute_5 had 567 violations after nine iterations, and
+  signoff_7, on the same route, 263 after ten, where droute_3 had 13
+  after eight. The count stays at the east channel's junction with the
+  pin edges of `u_buffer.buf_3` and `u_power.power_0` (214 of 263 in one
+  100 x 75 um window); holding cells out of that junction (groute_61)
+  left the first global route with 79 congested gcells along the buffer
+  macros' pin edges (`runs/signoff_7.rst`, Sections 5 and 6). The
+  floorplan's channel along those pin edges has little room to spare.
 - The global route has little margin: the runs swing widely with small
   changes (18 to 126 overflows for changes that should not matter,
   `runs/groute_36.rst`), and the present flow's first route leaves 20 to
@@ -197,9 +217,10 @@ simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
-about 28 minutes on this machine on 24 December 2026 (28 min 43 s at
-commit "Align the run table", which holds the present flow, beside
-a detailed route), 20 of them in the mutant check. `make place` builds the
+about 30 minutes on this machine (30 min 7 s on 24 December 2026 at
+commit "Count a congested incremental global route that writes no
+report", which holds the present flow, beside a detailed route), 22 of
+them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
