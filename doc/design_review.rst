@@ -530,6 +530,20 @@ named in Section 2.
        counts as a congested gcell (``flow/groute.tcl``).
      - groute_60 and a stub router (``runs/signoff_7.rst``, Section 3)
      - Fix made; the stub's warning alone stops the stage
+   * - R44
+     - The flow timed every corner with the extraction's nominal
+       capacitance, where the sign-off reads its slow corner's SPEF with
+       the capacitance times 1.12 and its fast corner's times 0.88, so
+       the flow's repairs aimed at 0.5 ns less setup loss and fewer slew
+       misses than the sign-off finds (signoff_8: -0.912 against
+       -1.432 ns, 1 against 41 slew pins).
+     - High
+     - Per-corner capacitance in the estimate (``flow/rc.tcl``,
+       ``flow/settings.tcl``) and per-corner reading of each extraction
+       (``read_corner_spefs``, ``flow/load.tcl``).
+     - probe_corner and groute_62 (``runs/signoff_7.rst``, Section 7)
+     - Fix made; the scaled reading matches the sign-off's slews on
+       signoff_8 within 0.5%; no layout of the changed flow yet
 
 2. Status
 =========

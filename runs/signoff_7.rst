@@ -36,6 +36,11 @@ groute_61     ``flow/place.tcl`` with placement blockages of 50% maximum
               density over two channel junctions (Section 6) on
               signoff_7's grid database, then the scan, spare-cell, clock
               and route stages as committed; stopped in its route stage
+probe_corner  signoff_8's final database and SPEF read in OpenROAD with the
+              flow's views, nominally and with the capacitance scaled
+              (Section 7)
+groute_62     ``flow/groute.tcl`` with the capacitance scaled per corner
+              on signoff_7's clock-tree database (Section 7)
 groute_60     ``flow/pdn.tcl`` with the supply straps kept 16 um from each
               macro's pin edge (Section 3) on signoff_7's floorplan
               database, then the placement, scan, spare-cell, clock and
@@ -171,7 +176,11 @@ pin edge (the gaps of Section 3):
    VDD to net28687          (73.800, 1190.480)   buf_4, MX, 5.24 um
    VSS to _14020_           (519.880, 781.120)   buf_2, R0, 8.9 um
 
-The layout picture is ``signoff_8.png`` (``flow/image.py`` on its DEF).
+DRC holds only TM2.c (R13). The run ended ``SIGNOFF FAIL`` on the record
+check alone beside the open items (``setup_slack_ns: -1.4319, recorded as
+-4.0921``): ``runs/signoff.csv`` holds signoff_4's figures, and this run,
+which is not a build of the committed flow, was not recorded. The layout
+picture is ``signoff_8.png`` (``flow/image.py`` on its DEF).
 
 5. Detailed route of the present flow (signoff_7)
 =================================================
@@ -230,3 +239,48 @@ buf_2 and buf_3 (y = 750 to 800 um, from x = 300 to 1450 um), so the
 route stage stopped. The channel along those pin edges has little room
 to take the cells that leave the junctions; the blockages are not in the
 flow.
+
+7. Capacitance of the sign-off's corners (probe_corner)
+=======================================================
+
+On signoff_8's layout the flow's own extraction read -0.912 ns of setup
+and one slew pin over its limit, where the sign-off run read -1.432 ns and
+41 pins; ``u_buffer.buf_4.u_macro/A_DIN[57]`` read 1.253 ns of slew in the
+flow and 1.400 ns in the sign-off, ``_76691_/C`` 2.485 ns and 2.769 ns.
+The sign-off extracts with the same rule file, and its nets carry the same
+capacitance figures and resistances as the flow's SPEF, net by net. Its
+SPEF files differ in one header line:
+
+.. code-block:: text
+
+   build/flow/final.spef                       *C_UNIT 1 PF
+   signoff parasitics/slow_1p08V_125C.spef     *C_UNIT 1.12 PF
+   signoff parasitics/typ_1p20V_25C.spef       *C_UNIT 1 PF
+   signoff parasitics/fast_1p32V_m40C.spef     *C_UNIT 0.88 PF
+
+so it times the slow corner with 12% more capacitance on every net and
+the fast corner with 12% less. Neither the Liberty files (the sign-off
+reads the installed flow platform's standard-cell Liberty, revision 0.1.3,
+where the flow reads the kit's, 0.1.4) nor on-chip-variation analysis
+explain the gap: with the platform's Liberty the flow's session read
+-0.729 ns, and the analysis type changed nothing. Read with the
+capacitance times 1.12, the flow's session gives:
+
+.. code-block:: text
+
+                                       nominal    C x 1.12    sign-off
+   _76691_/C slew                      2.485      2.773       2.769
+   buf_4.u_macro/A_DIN[57] slew        1.253      1.401       1.400
+   setup, slow                         -0.912     -1.541      -1.432
+
+The flow now sets its per-layer and wire capacitance per corner with the
+sign-off's scale (``rc_capacitance_scale`` in ``flow/settings.tcl``,
+``flow/rc.tcl``), and its stages after extraction read their SPEF for
+each corner through a copy with the corner's ``*C_UNIT``
+(``read_corner_spefs`` in ``flow/load.tcl``); the hand-off views take
+their corner's scale. ``read_corner_spefs`` stopped on a SPEF without a
+``*C_UNIT`` line (``SPEF /tmp/nocunit.spef has no *C_UNIT line in its
+header``), and on signoff_8's database it read -1.5407 ns at the slow
+corner, as the scaled probe did. ``scripts/fit_layer_cap.py`` reads the
+new layer lines of ``flow/rc.tcl`` and stops on a file that lacks a
+layer.

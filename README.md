@@ -38,7 +38,12 @@ this session's records were written (Section 5). The ECO now runs twice
 (signoff_8, not a `make signoff` of the committed flow), took setup from -4.092 to -1.432 ns, slew pins from 72 to 41 and antenna
 nets from 18 to 6, and left 0.094 ns of hold at SRAM inputs where its
 delay cells found no room; all five of signoff_8's shorts lie on the
-Metal5 strap nearest a macro's pin edge (Section 4). Every open
+Metal5 strap nearest a macro's pin edge (Section 4). The flow's own
+timing read less than the sign-off on the same layout because the
+sign-off times its slow corner with the extraction's capacitance times
+1.12 and its fast corner times 0.88; the flow now does the same in its
+estimates and in reading its extractions (R44, Section 7), which no
+layout of the flow has been built with yet. Every open
 item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
@@ -132,9 +137,14 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   `runs/signoff_7.rst`, Section 4). The flow's own extraction-based
   reports read less than the sign-off run on the same layout: -0.912 ns
   of setup and one slew pin over after eco_3, where signoff_8 reads
-  -1.432 ns and 41 pins; the two extractions are identical (signoff_4's
-  SPEF files compared net by net in total capacitance), and the cause of the difference has
-  not been found. Its antenna diodes load weak long nets: the worst slew pin of
+  -1.432 ns and 41 pins. The cause is the sign-off's capacitance scale
+  of 1.12 at the slow corner (R44), which the flow now takes; the
+  remaining 0.11 ns of setup between the scaled reading (-1.541 ns) and
+  the sign-off has not been traced. The sign-off reads the installed
+  flow platform's standard-cell Liberty (revision 0.1.3) and the flow
+  the kit's (0.1.4); on signoff_8's layout the platform's file gave the
+  flow's session 0.18 ns more setup slack (`runs/signoff_7.rst`,
+  Section 7). Its antenna diodes load weak long nets: the worst slew pin of
   signoff_4 is a diode's input (5.189 ns). The route stage's repair on the
   corrected estimate (R37) is meant to leave it less to do.
 - The Metal5 shorts at the macros' pin edges (R38) have no fix: a band of
