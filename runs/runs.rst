@@ -105,6 +105,7 @@ signoff_8 (eco_3)          sign-off          -1.432              -0.094    0    
 groute_60 (stopped)        groute, EST-0005  -6.392                                               not recorded
 signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           263        not recorded
 groute_61 (stopped)        groute, overflow  -6.000                        79                     not recorded
+groute_62 (corner C)       groute            -1.097    -64.645   +0.080    0                      not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -150,7 +151,8 @@ signoff_8's timing and DRC columns are as signoff_4's; signoff_7's
 timing is its route stage's estimate and its DRC column the detailed
 router's count after its tenth iteration, when the records were
 written; groute_60's and groute_61's WNS and overflow columns are their
-first global route's (overflow as congested gcells).
+first global route's (overflow as congested gcells); groute_62's are the
+end of its route stage.
 
 2. Records
 ==========

@@ -194,12 +194,12 @@ route:
 
 .. code-block:: text
 
-   iteration   0      1      2      3     4     5    6    7    8    9    10
-   signoff_7   36471  16670  15354  2410  1541  995  545  476  336  329  263
+   iteration   0      1      2      3     4     5    6    7    8    9    10   11
+   signoff_7   36471  16670  15354  2410  1541  995  545  476  336  329  263  262
    droute_5    36701  16698  15153  2319  1613  1113 758  664  567
 
-The ninth and tenth iterations each took over half an hour in one
-thread. The router now writes its report after every iteration
+The ninth to eleventh iterations each took over half an hour, mostly in
+one thread. The router now writes its report after every iteration
 (``-drc_report_iter_step 1``), and the reports show where the count
 stays. Of the violations after the seventh, ninth and tenth iterations,
 399 of 476, 274 of 329 and 214 of 263 lay in one window of 100 by 75 um
@@ -284,3 +284,39 @@ header``), and on signoff_8's database it read -1.5407 ns at the slow
 corner, as the scaled probe did. ``scripts/fit_layer_cap.py`` reads the
 new layer lines of ``flow/rc.tcl`` and stops on a file that lacks a
 layer.
+
+8. Route stage with the corner capacitance (groute_62)
+======================================================
+
+groute_62 ran ``flow/groute.tcl`` with the per-corner capacitance of
+Section 7 on signoff_7's clock-tree database (built with the nominal
+capacitance, so the placement and clock stages are not yet the changed
+flow's). Every global route of the stage ended without a congested gcell.
+Against groute_59 (nominal):
+
+.. code-block:: text
+
+                                   groute_59     groute_62
+   first route, before repair      -5.772        -7.396
+   first design repair             495 slew,     627 slew,
+                                   243 cap       275 cap
+                                   402 buffers   512 buffers
+   setup repair                    419 buffers   650 buffers, 1041 resized
+   hold repair, round 1            299 buffers   91 buffers
+   end of round 1, wns_slow        -0.497        -0.612
+   end of stage, wns_slow          +0.037        -1.097
+   end of stage, hold_fast         +0.080        +0.080
+   utilization                     74%           75%
+
+The worst path at the end of the stage is
+``u_test.u_mbist.bist_active_reg`` to ``u_buffer.buf_7.u_macro/A_DIN[10]``
+(-1.097 ns), through a fanout tree whose ``fanout29648`` (sg13g2_buf_1)
+takes 2.42 ns and then three hold delay cells between the data
+multiplexer ``_59101_`` and the macro pin. That pin is also signoff_8's
+worst hold endpoint (from ``u_buffer.half_din[0][58]_reg``): the short
+data path and the long BIST-select path meet in one multiplexer in front
+of the macro, so delay cells at the pin serve the one and cost the other.
+At the end of its first round the stage read -0.612 ns; the second round's
+repairs left the multiplexer's select tree as above. The change is in the
+flow because it makes the flow judge what the sign-off judges; the route
+stage does not yet close on it.

@@ -43,7 +43,8 @@ timing read less than the sign-off on the same layout because the
 sign-off times its slow corner with the extraction's capacitance times
 1.12 and its fast corner times 0.88; the flow now does the same in its
 estimates and in reading its extractions (R44, Section 7), which no
-layout of the flow has been built with yet. Every open
+layout of the flow has been built with yet; its route stage on
+signoff_7's clock tree ends at -1.097 ns (groute_62, Section 8). Every open
 item stands in `signoff/pending` or in the table below.
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
@@ -181,6 +182,13 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   left the first global route with 79 congested gcells along the buffer
   macros' pin edges (`runs/signoff_7.rst`, Sections 5 and 6). The
   floorplan's channel along those pin edges has little room to spare.
+- The SRAM data inputs behind the buffer macros' write multiplexers
+  meet a short data path (`u_buffer.half_din`) and the long BIST-select
+  tree (`u_test.u_mbist.bist_active_reg`) in one multiplexer, so hold
+  delay cells at the pin cost the select path its setup: groute_62 ends
+  at -1.097 ns on `u_buffer.buf_7.u_macro/A_DIN[10]`, signoff_8's worst
+  hold pin (`runs/signoff_7.rst`, Section 8). Neither the route stage
+  nor the ECO places hold delay on the data branch alone.
 - The global route has little margin: the runs swing widely with small
   changes (18 to 126 overflows for changes that should not matter,
   `runs/groute_36.rst`), and the present flow's first route leaves 20 to
@@ -227,10 +235,10 @@ simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
 From a clean checkout it took
-about 30 minutes on this machine (30 min 7 s on 24 December 2026 at
-commit "Count a congested incremental global route that writes no
-report", which holds the present flow, beside a detailed route), 22 of
-them in the mutant check. `make place` builds the
+about 32 minutes on this machine (31 min 59 s on 25 December 2026 at
+commit "Time each corner with the sign-off's extracted capacitance
+scale", which holds the present flow, beside a route stage and a
+detailed route), 22 of them in the mutant check. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (fanout, slew and capacitance buffers, hold delay
