@@ -103,7 +103,7 @@ droute_5 (stopped)         droute, iter. 8                                      
 eco_3 (on signoff_4 ECO)   eco, second pass  -0.912    -40.144   -0.135    0           5          not recorded
 signoff_8 (eco_3)          sign-off          -1.432              -0.094    0           5          not recorded
 groute_60 (stopped)        groute, EST-0005  -6.392                                               not recorded
-signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           263        not recorded
+signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           262        not recorded
 groute_61 (stopped)        groute, overflow  -6.000                        79                     not recorded
 groute_62 (corner C)       groute            -1.097    -64.645   +0.080    0                      not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
@@ -149,8 +149,7 @@ the eighth). eco_3 onwards are described in ``signoff_7.rst``: eco_3's
 timing is the flow's extraction and its DRC column the router's count;
 signoff_8's timing and DRC columns are as signoff_4's; signoff_7's
 timing is its route stage's estimate and its DRC column the detailed
-router's count after its tenth iteration, when the records were
-written; groute_60's and groute_61's WNS and overflow columns are their
+router's count after its eleventh iteration, when it was stopped; groute_60's and groute_61's WNS and overflow columns are their
 first global route's (overflow as congested gcells); groute_62's are the
 end of its route stage.
 

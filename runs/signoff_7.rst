@@ -222,8 +222,9 @@ stage's database, the cells there take 68% of the sites, as in the
 channel around them, with 22 pins per 100 um² against 19.6 in the
 channel below the buffer macros, so the router is short of tracks where
 these nets cross the channel junction rather than of sites. The route
-had not ended when the session's records were written, so signoff_7 has
-no extraction, ECO or sign-off run.
+stood at 262 after its eleventh iteration, one fewer than after its
+tenth, and was stopped at 02:32 UTC in its twelfth, about four hours in,
+so signoff_7 has no extraction, ECO or sign-off run.
 
 6. Blocked channel junctions (groute_61)
 ========================================

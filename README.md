@@ -31,9 +31,9 @@ the macros' pin edges have no fix yet (R38). The changed flow has had no full si
 clean run signoff_7 (`runs/signoff_7.rst`) rebuilt through the route
 stage with groute_59's figures (no overflow, +0.037 ns setup and
 +0.080 ns hold on the corrected estimate), but its detailed route stood
-at 263 violations after ten iterations, 214 of them in one 100 x 75 um
-window where the east channel meets the buffer macros' pin edges, when
-this session's records were written (Section 5). The ECO now runs twice
+at 262 violations after eleven iterations, most of them in one 100 x 75 um
+window where the east channel meets the buffer macros' pin edges, and was
+stopped as not converging (Section 5). The ECO now runs twice
 (R42): on signoff_4's layout the second pass, judged by a full sign-off run
 (signoff_8, not a `make signoff` of the committed flow), took setup from -4.092 to -1.432 ns, slew pins from 72 to 41 and antenna
 nets from 18 to 6, and left 0.094 ns of hold at SRAM inputs where its
@@ -70,7 +70,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
 | Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −4.092 ns with 261 of 20,112 endpoints missing at sign-off of the present flow's final layout (signoff_4), behind long nets over the macros that the route stage left unrepaired on a low Metal5 estimate (R37); earlier: −3.943 ns (signoff_1). With the second ECO pass on that layout −1.432 ns, 239 endpoints (signoff_8). On the present flow +0.037 ns at the end of the route stage (groute_59 and signoff_7, estimate with the fitted capacitance); its detailed route did not finish (droute_5, signoff_7). | `runs/signoff_7.rst`, `runs/droute_4.rst`, `runs/droute_3.rst`, `runs/droute_1.rst` |
 | Hold, both corners | ≥ 0 | func and mbist +0.011 ns at the fast corner; shift −0.034 ns fast and −0.008 ns typical at scan_in[4] to an SCD input (signoff_4, R40); on the present flow +0.080 ns fast with the scan inputs timed, at the end of the route stage (groute_59, estimate); −0.094 ns fast at five SRAM data inputs after the second ECO pass, where no delay cell found room (signoff_8) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
-| Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; five after the second ECO pass, each on the strap nearest a pin edge (signoff_8); the present flow's route stage has no overflow (groute_59, signoff_7), and its detailed route had 263 violations after ten iterations, 214 in one window at the east channel junction (signoff_7) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
+| Routing | no overflow, no DRC | four Metal5 shorts of signal wires with the SRAM grid's supply straps at macro pin edges after the ECO (signoff_4, R38), which LVS reports as two shorts with VDD; five after the second ECO pass, each on the strap nearest a pin edge (signoff_8); the present flow's route stage has no overflow (groute_59, signoff_7), and its detailed route had 262 violations after eleven iterations, most in one window at the east channel junction, and was stopped (signoff_7) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
 | Slew and capacitance | Liberty's and the SDC's limits | 72 slew and 36 capacitance pins over at the slow corner, worst 5.189 ns against 2.507 and 762.3 fF against 300; 4 SRAM BIST data inputs at 0.478 ns against 0.38 at the fast corner (signoff_4); 41 and 24 after the second ECO pass (signoff_8) | `runs/signoff_7.rst`, `runs/droute_4.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,811 cells at sign-off (signoff_4); 55,449 after synthesis with unwidened memory words (synth_2) | `runs/signoff.csv`, `runs/droute_4.rst` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
@@ -175,7 +175,7 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   (`runs/groute_36.rst`, Section 4).
 - The present flow's detailed route converges more slowly than
   droute_3's: droute_5 had 567 violations after nine iterations, and
-  signoff_7, on the same route, 263 after ten, where droute_3 had 13
+  signoff_7, on the same route, 263 after ten and 262 after eleven, where droute_3 had 13
   after eight. The count stays at the east channel's junction with the
   pin edges of `u_buffer.buf_3` and `u_power.power_0` (214 of 263 in one
   100 x 75 um window); holding cells out of that junction (groute_61)
