@@ -106,6 +106,7 @@ groute_60 (stopped)        groute, EST-0005  -6.392                             
 signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           262        not recorded
 groute_61 (stopped)        groute, overflow  -6.000                        79                     not recorded
 groute_62 (corner C)       groute            -1.097    -64.645   +0.080    0                      not recorded
+eco_4 (stopped)            eco, second pass  -1.844                                  7          not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -151,7 +152,8 @@ signoff_8's timing and DRC columns are as signoff_4's; signoff_7's
 timing is its route stage's estimate and its DRC column the detailed
 router's count after its eleventh iteration, when it was stopped; groute_60's and groute_61's WNS and overflow columns are their
 first global route's (overflow as congested gcells); groute_62's are the
-end of its route stage.
+end of its route stage; eco_4's WNS is its estimate before routing and
+its DRC column the router's count when the records were written.
 
 2. Records
 ==========

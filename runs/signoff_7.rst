@@ -40,7 +40,10 @@ probe_corner  signoff_8's final database and SPEF read in OpenROAD with the
               flow's views, nominally and with the capacitance scaled
               (Section 7)
 groute_62     ``flow/groute.tcl`` with the capacitance scaled per corner
-              on signoff_7's clock-tree database (Section 7)
+              on signoff_7's clock-tree database (Section 8)
+eco_4         ``flow/eco.tcl`` as committed with the corner capacitance,
+              as eco_3's second pass on signoff_4's ECO database
+              (Section 9), not finished
 groute_60     ``flow/pdn.tcl`` with the supply straps kept 16 um from each
               macro's pin edge (Section 3) on signoff_7's floorplan
               database, then the placement, scan, spare-cell, clock and
@@ -321,3 +324,19 @@ At the end of its first round the stage read -0.612 ns; the second round's
 repairs left the multiplexer's select tree as above. The change is in the
 flow because it makes the flow judge what the sign-off judges; the route
 stage does not yet close on it.
+
+9. Second ECO pass with the corner capacitance (eco_4)
+======================================================
+
+eco_4 repeated eco_3 with the committed ``flow/eco.tcl``, which reads the
+extraction through ``read_corner_spefs``. Before any change it read
+-4.209 ns of setup at the slow corner on signoff_4's ECO database, where
+the sign-off read -4.092 ns on the final database and eco_3, on the
+nominal capacitance, -3.190 ns. It inserted 5 buffers for fanout and 56
+for slew and capacitance (eco_3: 5 and 11), 27 hold delay cells and 17
+diodes, and routed 187 nets again; before routing it read -1.844 ns of
+setup. The same five SRAM address, data and enable inputs of
+``u_buffer.buf_5`` and ``buf_7`` found no room for a delay cell within
+60 um. Its detailed route went from 3,135 violations after its first iteration
+to 7 after its 52nd and was still running when this record was written,
+so it has no extracted figure.

@@ -43,7 +43,9 @@ timing read less than the sign-off on the same layout because the
 sign-off times its slow corner with the extraction's capacitance times
 1.12 and its fast corner times 0.88; the flow now does the same in its
 estimates and in reading its extractions (R44, Section 7), which no
-layout of the flow has been built with yet; its route stage on
+layout of the flow has been built with yet (the ECO with it reads
+-4.209 ns before repair on signoff_4's database, where the sign-off read
+-4.092, eco_4, Section 9); its route stage on
 signoff_7's clock tree ends at -1.097 ns (groute_62, Section 8). Every open
 item stands in `signoff/pending` or in the table below.
 
