@@ -58,8 +58,9 @@
 # its target, so that no placed cell moves; the gap that is left is filled
 # again in final.tcl. The nets that changed, and the signal nets in the
 # previous detailed route's violation report, lose their wires and are
-# routed again by the global router's incremental mode and the detailed
-# router. The pass then saves its database, extracts it and reports the
+# routed again by the detailed router, inside the guides that they had
+# before the pass with a bridge to each new pin; only the nets that the
+# pass made take the global router's incremental guides. The pass then saves its database, extracts it and reports the
 # extracted timing. It fails if a new cell finds no room within the search
 # distance.
 
@@ -117,6 +118,9 @@ set eco_upstream_depth 6
 set eco_delay_slow     0.9
 # Farthest a new cell may stand from its target, in um
 set eco_search_um    60.0
+# Last iteration of the pass's detailed route. ECO_DROUTE_END_ITER sets it
+# for a short probe run; the flow leaves it at 64.
+set eco_droute_end_iter [expr {[info exists ::env(ECO_DROUTE_END_ITER)] ? $::env(ECO_DROUTE_END_ITER) : 64}]
 
 # ----------------------------------------------------------------------
 # Free room: runs of abutting decap and fill cells in each row
@@ -1026,6 +1030,29 @@ foreach net_name [lsort -unique $drc_nets] {
     dict set touched_nets $net_name 1
 }
 
+# Guides that the changed nets had before the pass. The detailed router
+# routes a net whose pins changed again as a whole, wires kept or not, and
+# it follows the guides that the incremental global route gives it, which
+# on this database detour: signoff_12's first pass routed
+# u_gather_buf_1.gathered[42]_reg/Q to 1.17 pF (runs/signoff_12.rst,
+# Section 4). On signoff_12's detailed route, the 74 diodes alone with
+# their nets' wires kept (eco_probe_1) routed to 266 violations after two
+# iterations and -1.926 ns; with each changed net's own guides given back
+# and a bridge to each new pin (eco_probe_2), to 163 and -0.244 ns against
+# -0.241 before (runs/signoff_13.rst, Section 2).
+set old_guides [dict create]
+dict for {net_name flag} $touched_nets {
+    set net [db_net_named $net_name]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] > 0} {
+        dict set old_guides $net_name $boxes
+    }
+}
 dict for {net_name flag} $touched_nets {
     set net [db_net_named $net_name]
     set wire [$net getWire]
@@ -1041,10 +1068,95 @@ dict for {net_name flag} $touched_nets {
 global_route -end_incremental -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $report_dir/${eco_to}_congestion.rpt
 
+# Gcell step of the routing grid, from the block's gcell grid
+proc gcell_step {} {
+    set xs [[[ord::get_db_block] getGCellGrid] getGridX]
+    return [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+
+# A box widened outwards to whole gcells
+proc gcell_box {x1 y1 x2 y2} {
+    set step [gcell_step]
+    set gx1 [expr {($x1 / $step) * $step}]
+    set gy1 [expr {($y1 / $step) * $step}]
+    set gx2 [expr {(($x2 + $step - 1) / $step) * $step}]
+    set gy2 [expr {(($y2 + $step - 1) / $step) * $step}]
+    if {$gx2 == $gx1} { incr gx2 $step }
+    if {$gy2 == $gy1} { incr gy2 $step }
+    return [list $gx1 $gy1 $gx2 $gy2]
+}
+
+# A changed net that had guides gets them back in place of the incremental
+# route's, and each of its pins that no old guide covers gets a bridge:
+# guides over the gcells between the pin and the nearest old guide, on
+# Metal1 up to that guide's layer and at least Metal3. A net that the pass
+# made has no old guides and keeps the incremental route's.
+proc restore_guides {net_name boxes} {
+    set net [db_net_named $net_name]
+    set tech [[ord::get_db] getTech]
+    $net clearGuides
+    set count 0
+    foreach item $boxes {
+        lassign $item layer via_layer x1 y1 x2 y2
+        if {$via_layer eq "NULL"} {
+            set via_layer $layer
+        }
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+        incr count
+    }
+    set bridges 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set best {}
+        set best_distance -1
+        foreach item $boxes {
+            lassign $item layer via_layer x1 y1 x2 y2
+            set cx [expr {max($x1, min($x2, $x))}]
+            set cy [expr {max($y1, min($y2, $y))}]
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best_distance $distance
+                set best [list $layer $cx $cy]
+            }
+        }
+        if {$best_distance == 0 || [llength $best] == 0} {
+            continue
+        }
+        lassign $best layer cx cy
+        set top [$layer getRoutingLevel]
+        set bridge [gcell_box [expr {min($x, $cx)}] [expr {min($y, $cy)}] [expr {max($x, $cx)}] [expr {max($y, $cy)}]]
+        # As the global router writes them: a guide's via layer is the
+        # layer above, and the top guide's its own
+        set top [expr {max(3, $top)}]
+        for {set level 1} {$level <= $top} {incr level} {
+            set bridge_layer [$tech findRoutingLayer $level]
+            set via_layer [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
+            odb::dbGuide_create $net $bridge_layer $via_layer [odb::new_Rect {*}$bridge] 0
+            incr count
+        }
+        incr bridges
+    }
+    return [list $count $bridges]
+}
+
+set added 0
+set bridged 0
+dict for {net_name boxes} $old_guides {
+    lassign [restore_guides $net_name $boxes] count bridges
+    incr added $count
+    incr bridged $bridges
+}
+puts "ECO: $added guides of [dict size $old_guides] changed nets given back, $bridged pins bridged"
+
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 detailed_route \
     -output_drc           $report_dir/${eco_to}_drc.rpt \
-    -droute_end_iter      64 \
+    -droute_end_iter      $eco_droute_end_iter \
     -verbose              1
 
 save_stage $eco_to
