@@ -466,10 +466,14 @@ named in Section 2.
        groute_60 (``runs/signoff_7.rst``, Section 3), straps kept 16 um
        from every pin edge, stopped in its route stage on a congested
        incremental route
-     - Open: four shorts in signoff_4, nine in signoff_10, seven of them
-       on the strap 8.9 um beyond the pin edge of BUF_2 and BUF_3; in
-       signoff_12 the detailed route left none on Metal5 and the first
-       ECO pass's reroutes made ten (R51)
+     - Closed by R52: four shorts in signoff_4, nine in signoff_10, seven
+       of them on the strap 8.9 um beyond the pin edge of BUF_2 and
+       BUF_3; in signoff_12 the detailed route left none on Metal5 and the
+       first ECO pass's reroutes made ten (R51). With each changed net
+       routed in its own guides, signoff_13's first pass left one, which
+       its second pass removed, and its sign-off's routing and LVS checks
+       pass (``runs/signoff_13.rst``). No flow change keeps a net off the
+       strap; a new route on other guides can make one again
    * - R39
      - Yosys's memory inference joined pairs of array words into wider
        words, so mapped registers were named after other bits
@@ -616,9 +620,10 @@ named in Section 2.
        (``flow/eco.tcl``).
      - eco_t and signoff_12's first ECO pass (``runs/signoff_12.rst``,
        Sections 2 and 4)
-     - Fix made; both buffered exactly scan_in[5] to scan_in[9] and
-       scan_in[11] to scan_in[15], the ports that sign-off named; no
-       sign-off run of it yet
+     - Closed: both buffered exactly scan_in[5] to scan_in[9] and
+       scan_in[11] to scan_in[15], the ports that sign-off named, and
+       signoff_13's sign-off passes its electrical check, port buffers
+       included (``runs/signoff_13.rst``)
    * - R49
      - The ECO counted antenna diodes as fanout, so the second pass split
        nets that the first pass's diodes had taken past eight loads, and
@@ -630,9 +635,10 @@ named in Section 2.
        buffer when it still breaks a limit (``fanout_loads``,
        ``flow/eco.tcl``).
      - signoff_12's second ECO pass (``runs/signoff_12.rst``, Section 5)
-     - Fix made; the pass left seven drivers of eight loads and diodes
-       unsplit, ``u_fft.out_index[10]_reg/Q`` among them, and buffered
-       ``fft_index[10]`` beside its driver; no sign-off run of it yet
+     - Closed: signoff_12's second pass left seven drivers of eight loads
+       and diodes unsplit, ``u_fft.out_index[10]_reg/Q`` among them;
+       signoff_13's passes split none, and its sign-off finds no pin over
+       its slew, capacitance or fanout limit (``runs/signoff_13.rst``)
    * - R50
      - The ECO had no setup repair: signoff_10's sign-off missed by
        -0.245 ns through an ``sg13g2_xnor2_1`` driving 0.160 pF with
@@ -644,10 +650,12 @@ named in Section 2.
        net that the pass has changed already (``flow/eco.tcl``).
      - eco_t, signoff_12's two ECO passes (``runs/signoff_12.rst``,
        Sections 2, 4 and 5)
-     - Open: the first pass put five buffers on edges of 0.99 to
-       2.00 ns, but its own diode reroutes took setup to -6.044 ns
-       (R51); the rule for changed nets came after the second pass
-       buffered one twice, and is not run yet
+     - Closed: signoff_12's first pass put five buffers on edges of 0.99
+       to 2.00 ns, but its own diode reroutes took setup to -6.044 ns
+       (R51); signoff_13's first pass put the same five, its extraction
+       read +0.007 ns, and its sign-off reads +0.149 ns at the slow
+       corner (``runs/signoff_13.rst``). The rule for changed nets had
+       nothing to pass over in signoff_13
    * - R51
      - Antenna diodes that the ECO adds lose their net's wires, and the
        incremental route of the whole net detours and crosses the SRAM
@@ -664,11 +672,32 @@ named in Section 2.
        ``repair_antennas`` and ``detailed_route`` in one session, with
        no wire destroyed, which is the next change to try.
      - signoff_12 (``runs/signoff_12.rst``, Sections 4 and 6)
-     - Open: the antenna pass had not run when the session's records
-       were written; the in-place repair (experiment antx,
-       ``runs/signoff_12.rst``, Section 8) reached 32 route violations
-       after eight iterations against the first pass's 60, and was
-       stopped before its timing was read
+     - Closed with R52: the rip-up is kept, and the changed nets are
+       routed in their own guides. signoff_13's antenna pass put one
+       diode, the final stage's check finds no net over its ratio, and
+       the sign-off's antenna check passes (``runs/signoff_13.rst``).
+       The in-place repair (experiment antx, ``runs/signoff_12.rst``,
+       Section 8) moved 37 placed cells and was not taken further
+   * - R52
+     - The ECO's detailed route follows the guides that the incremental
+       global route writes for each changed net, and those detour: a net
+       whose pins change is routed again as a whole, wires kept or not,
+       and signoff_12's first pass took ``net31809`` from Metal5 at
+       y = 718 um to a route 74 um west of its westmost pin and across
+       the strap at y = 780 um, with ``gathered[42]_reg/Q`` at 1.17 pF.
+     - High
+     - Each changed net that had guides before the pass gets them back
+       in place of the incremental route's, with a bridge of gcells from
+       each pin that no old guide covers to the nearest old guide; a net
+       that the pass made keeps the incremental route's
+       (``restore_guides``, ``flow/eco.tcl``, commit 9dcd88a).
+     - eco_probe_1, eco_probe_2 and signoff_13 (``runs/signoff_13.rst``,
+       Sections 2 to 4)
+     - Closed: with the diodes alone, -1.926 ns with new guides and
+       -0.244 ns with the old (eco_probe_1, eco_probe_2); signoff_13's
+       first pass routed to one violation at +0.007 ns, its second to
+       none, and its sign-off passes routing, LVS, antenna, slack and
+       electrical
 
 2. Status
 =========

@@ -117,6 +117,12 @@ eco_t (on signoff_12)      eco edits only    -0.005              +0.080         
 signoff_12                 groute            -0.005    -0.009    +0.080    0                      not recorded
 signoff_12, droute         droute, iter. 19  -0.241    -3.360    -0.008                2          not recorded
 signoff_12, eco_1          eco, first pass   -6.044    -501.954  +0.033                10         not recorded
+eco_probe_1 (signoff_12)   eco, diodes       -1.926              -0.010                266        not recorded
+eco_probe_2 (signoff_12)   eco, diodes       -0.244              -0.009                163        not recorded
+eco_6 (stopped)            eco, iter. 48                                               11         not recorded
+signoff_13, eco_1          eco, first pass   +0.007    0.000     +0.031                1          not recorded
+signoff_13, eco            eco, third pass   +0.007    0.000     +0.031                0          not recorded
+signoff_13, sign-off       sign-off          +0.149    0.000     +0.046    0           0          1,185,120
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -176,7 +182,14 @@ sign-off cell area. eco_t and signoff_12 are described in
 its edits (it stops before routing), signoff_12's droute and eco_1 rows
 give the flow's extraction and the router's count after its last
 iteration; signoff_12's second ECO pass and sign-off had not ended when
-the table was written.
+the table was written. eco_probe_1, eco_probe_2, eco_6 and
+signoff_13 are described in ``signoff_13.rst``: the probes' timing is
+their extraction after two detailed-route iterations on signoff_12's
+detailed route, and their DRC column the router's count after the
+second; eco_6 is the unchanged ECO on the same route, stopped; the
+signoff_13 ECO rows give the flow's extraction and the router's count
+at the end of the pass, and its sign-off row is as signoff_10's. Its
+earlier stages are signoff_12's rows.
 
 2. Records
 ==========

@@ -9,50 +9,43 @@ quantizer and packer send the codes on a 32-bit valid/ready port. Control
 is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
-**The block is not signed off.** `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of the present flow (signoff_10, `runs/signoff_9.rst`,
-Section 8; its detailed route was made twice on the same route-stage
-database, Section 5) produced a filled GDS, the hand-off views and a full
-sign-off report in every mode, lock compared: SIGNOFF FAIL. Open are
-setup (-0.245 ns in func and mbist at the slow corner, 32 of 20,112
-endpoints, in the memory BIST's diagnosis logic), 9 slew and 2
-capacitance pins over and 10 scan inputs without a port buffer
-(electrical), 2 nets over their antenna ratio, 9 Metal5 shorts of signal
-wires with the SRAM grid's supply straps (routing, R38) which LVS reports
-as 2 shorts, and TM2.c (R13), the only DRC item. It passes the bench on
-the final netlist with every macro's BIST, equiv, rtl, crossings,
-clocks (worst clock pin 58.6 ps against 150), hold in every mode and
-corner (worst +0.044 ns), power (118.4 mW), IR (14.3 mV, 1.195% on VDD),
-coverage, mutants, structure and placement; the project's scan-shift,
-four-state, floorplan and TopMetal2 checks pass on its final database,
-and the spare-cell reach misses by 0.4 um at one point. Against the last
-full sign-off before it (signoff_4, `runs/droute_4.rst`, Section 5),
-setup went from -4.092 to -0.245 ns, slew pins from 72 to 9,
-capacitance pins from 36 to 2, antenna nets from 18 to 2, and the rtl and
-clocks checks now pass. The changes between them: the fitted wire
-capacitance of the estimate (R37), unwidened memory words (R39), the scan
-inputs' shift hold (R40), a second ECO pass (R42), each sign-off corner's
-capacitance scale in the flow (R44), POWER_0 low in channel A with a
-wider east channel (R45), which the corner capacitance made necessary
-(signoff_9, with POWER_0 centred, stopped in its route stage), the
-upstream hold repair of the ECO (R46) and a detailed route of twenty
-iterations (R47). Every open item stands in `signoff/pending` or in the
-list of known misses below.
+**The block is not signed off: one item of the sign-off stays open,
+TM2.c** (TopMetal2 density, which only the chip can meet, review R13).
+signoff_13 (`runs/signoff_13.rst`) ran `make signoff
+SIGNOFF_ARGS=--record` to a filled GDS, the hand-off views and a full
+sign-off report in every mode, lock compared. Every other check passes
+on its final layout: setup +0.149 ns at the slow corner in func and
+mbist, hold +0.046 ns at the fast corner, no pin over its slew,
+capacitance or fanout limit and every switching input port buffered
+(electrical), no net over its antenna ratio, a clean routing check and
+LVS, and bench on the final netlist with every macro's BIST, equiv, rtl,
+crossings, clocks, power, IR (VDD 14.3 mV, 1.20%), coverage, mutants,
+structure and placement. The run's own verdict line reads SIGNOFF FAIL,
+because the pending rows of antenna, electrical, slack, routing and lvs
+still listed signoff_10's misses, and the tool fails a row under which
+nothing fails; those rows are removed (Section 5 of the record). The project's
+scan-shift, four-state, floorplan and TopMetal2 checks pass on the final
+database; its spare-cell reach misses by 0.4 um at one point (Known
+misses).
 
-**The ECO has changed since signoff_10, and its present form has had no
-full sign-off** (`runs/signoff_12.rst`). Commit 520da75 gave it port
-buffers for the scan inputs (R48), fanout counted without antenna diodes
-and buffers for split nets' drivers (R49), a setup repair at the slowest
-edge of each miss (R50) and an antenna pass on the second pass's routes
-(R51). A clean clone (signoff_12) routed to 2 detailed-route violations
-(signoff_10: 19) with -0.241 ns on the flow's extraction, and its first
-ECO pass buffered exactly the ten scan inputs that sign-off had named;
-but that pass's antenna diodes, routed again as whole nets, detoured the
-gather nets (-6.044 ns) and left ten Metal5 shorts with the SRAM grid's
-straps, where the detailed route had left none. signoff_12's second ECO
-pass, antenna pass and sign-off had not ended when these records were
-written, and end with the session. The figures in this README are
-signoff_10's unless they name signoff_12.
+signoff_13's stages through the detailed route are signoff_12's clean
+run (`runs/signoff_12.rst`, Section 3: a clean clone of a369baa, whose
+sources of those stages are the same in this commit); the ECO, final
+stage, GDS, fill, views and sign-off ran from commit 9dcd88a. Against
+signoff_10, the last full sign-off before it (`runs/signoff_9.rst`,
+Section 8), setup went from -0.245 to +0.149 ns, slew and capacitance
+pins from 11 to none, unbuffered ports from 10 to none, antenna nets
+from 2 to none, Metal5 shorts from 9 to none and LVS shorts from 2 to
+none. The changes between them are in the ECO: port buffers (R48),
+fanout counted without diodes (R49), a setup repair at the slowest edge
+of each miss (R50), an antenna pass on the second pass's routes (R51),
+and, decisive for the routes, each changed net routed again inside the
+guides that it had before the pass instead of the incremental global
+route's (R52): signoff_12's first pass, without it, detoured its diode
+nets to -6.044 ns and ten strap shorts, and signoff_13's first pass read
++0.007 ns with one violation, which its second pass removed.
+
+![Final layout of signoff_13 after its three ECO passes and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_13.png)
 
 ![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
 
@@ -77,21 +70,21 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | −0.245 ns with 32 of 20,112 endpoints missing, by 3.387 ns in all, at sign-off of the present flow's final layout (signoff_10); the flow's own extraction read −0.361 ns on the same layout. Earlier: −4.092 ns (signoff_4), −1.432 ns (signoff_8). | `runs/signoff_9.rst`, `runs/signoff.csv` |
-| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.044 ns in shift at the fast corner, scan_in[15] to an SCD input (signoff_10); earlier −0.034 ns in shift (signoff_4) | `runs/signoff_9.rst` |
-| Routing | no overflow, no DRC | no congested gcell in the route stage; 19 detailed-route violations, and after the two ECO passes 9 Metal5 shorts of signal wires with the SRAM grid's supply straps, each on the strap nearest a macro edge (R38), which LVS reports as 2 shorts (signoff_10) | `runs/signoff_9.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | 9 slew pins over at the slow corner, worst 2.815 ns against 2.507 at eco_buf_5/A, and 2 capacitance pins, worst 432.4 fF against 300 at u_fft.out_index[10]_reg/Q; 10 scan inputs meet logic with no port buffer (signoff_10); earlier 72 and 36 (signoff_4) | `runs/signoff_9.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,200 um² of standard cells at sign-off (signoff_10) | `runs/signoff.csv` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.149 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.region_select[4]_reg/Q` to `addr_short_2[7]_reg/D`, at sign-off of signoff_13's final layout; the flow's own extraction read +0.007 ns on the same layout. Earlier: −4.092 ns (signoff_4), −0.245 ns (signoff_10). | `runs/signoff_13.rst`, `runs/signoff.csv` |
+| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.046 ns at the fast corner, `u_test.u_mbist.u_diag.data_short[27]_reg/Q` to an SCD input (signoff_13); earlier −0.034 ns in shift (signoff_4) | `runs/signoff_13.rst` |
+| Routing | no overflow, no DRC | no congested gcell in the route stage; 2 detailed-route violations, and none after the second of the three ECO passes; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,551 signal nets (signoff_13). Earlier: 9 Metal5 shorts with the SRAM grid's straps after the ECO (signoff_10, R38) | `runs/signoff_13.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_13.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_13) | `runs/signoff.csv` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_10's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_9.rst` |
+| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_13's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_13.rst` |
 | Spare cells | every point within 150 um of a cluster | misses: worst point 150.4 um, 1 of 156,102 grid points beyond, 159 clusters, on signoff_10's final database (signoff_4: 148.4 um, 162 clusters) | `scripts/check_spares.tcl`, `runs/signoff_9.rst` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below | `signoff run --only mutants`, with the bench of this commit |
-| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_10's final netlist and the synthesized one | `runs/signoff_9.rst`, Section 8 |
-| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` run on signoff_10's final netlist (`MBIST macro BUF_7 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_10 |
-| Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.195%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_10) | `runs/signoff_9.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_10's filled GDS; LVS finds 2 shorts (R38); 2 nets over their antenna ratio, worst 559.12 against 200 on Metal3 at eco_buf_14/A (signoff_10) | `runs/signoff_9.rst` |
+| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_13's final netlist and the synthesized one | `runs/signoff_13.rst` |
+| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` runs on signoff_13's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_13 |
+| Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.196%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_13) | `runs/signoff_13.rst`, `runs/signoff.csv` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_13's filled GDS; LVS compares 141,883 instances, 61,500 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_13). Earlier: 2 LVS shorts and 2 antenna nets (signoff_10) | `runs/signoff_13.rst` |
 
 ## RTL freeze
 
@@ -134,17 +127,18 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 - The IR sources in `signoff/tbaq.toml` are the supply pins' centres as
   the grid stage places them on this die; the chip's bumps are not known
   here.
-- The spare-cell reach misses by 0.4 um on signoff_10's final database:
-  the point (1390, 878) um over BUF_3 is 150.4 um from the nearest of
-  159 clusters. The spare stage places its clusters from the channel
-  geometry, which the floorplan of R45 changed; it has not been adjusted.
-- Ten scan inputs (`scan_in[5]` to `scan_in[9]` and `scan_in[11]` to
-  `scan_in[15]`) meet logic with no port buffer in signoff_10, which the
-  sign-off's electrical check fails: the place stage's buffer_ports
-  passes by inputs held constant by the functional constraints, and the
-  stitch stage joins the scan inputs to their chains later. The ECO now
-  buffers them (R48), which no sign-off has judged yet; the buffers
-  would belong in the stitch stage, which would need a full run.
+- The spare-cell reach misses by 0.4 um on signoff_13's final database,
+  as on signoff_10's: the point (1390, 878) um over BUF_3 is 150.4 um from
+  the nearest of 159 clusters. The spare stage places its clusters from
+  the channel geometry, which the floorplan of R45 changed; it has not
+  been adjusted.
+- The ten scan inputs that signoff_10 found without a port buffer
+  (`scan_in[5]` to `scan_in[9]` and `scan_in[11]` to `scan_in[15]`) are
+  buffered by the ECO (R48), and signoff_13's electrical check passes;
+  the buffers stand beside the ports at the die's south edge and drive
+  the chains' first flops across the core, so the later passes gave five
+  of their nets antenna diodes. They would belong in the stitch stage,
+  which would need a full run.
 - The spare-cell stage places a cluster's members eastward from its
   site, so the cluster's centre lies east of where its cover was
   computed. Centring them on the site took the reach on signoff_12's
@@ -154,38 +148,27 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 - The clock pin that read 172.9 ps against 150 in signoff_4 is gone: the
   worst clock pin of signoff_10 reads 58.6 ps; which change removed it
   was not traced.
-- The ECO's antenna repair destroys each diode net's wires and routes
-  the whole net again. In signoff_12's first pass that gave
-  `u_gather_buf_1.gathered[42]_reg/Q` 1.17 pF (-6.044 ns on the pass's
-  extraction) and all ten of the route's violations, Metal5 jogs across
-  the SRAM grid's straps on nets that the pass routed again, where the
-  detailed route before it had left no Metal5 short (R51,
-  `runs/signoff_12.rst`, Section 4). Repairing antennas with
-  `repair_antennas` and `detailed_route` in one session, without
-  destroying wires, as the installed flow scripts do after detailed
-  routing, has not been tried.
-- Before commit 520da75 the ECO had no setup repair, and its reroutes can lengthen long nets:
-  in signoff_10 the first pass put antenna diodes on four gather-register
-  nets near the centre channel's junction with channel A, whose new routes
-  detoured west over BUF_2 on Metal5 (`u_gather_buf_1.gathered[42]_reg/Q`
-  at 0.70 pF, -2.792 ns on the pass's extraction); the second pass
-  buffered them back to -0.361 ns, but their wires still cross the
-  straps, and two of the nine Metal5 shorts are on its own buffers'
-  outputs (`runs/signoff_9.rst`, Section 7). The sign-off read 0.116 ns
-  less setup loss than the flow's extraction of the same layout
-  (-0.245 against -0.361 ns); the sign-off reads the installed flow
-  platform's standard-cell Liberty (revision 0.1.3) and the flow the
-  kit's (0.1.4), which gave 0.18 ns of difference on signoff_8's layout
-  (`runs/signoff_7.rst`, Section 7).
-- The Metal5 shorts at the macros' pin edges (R38) have no fix: a band of
-  held-back Metal5 capacity there slowed the route stage's incremental
-  global route past 44 minutes, and on Metal2 to Metal4 the router's
-  region adjustment underflowed (`runs/droute_4.rst`, Section 4). Supply
-  straps kept 16 um from every pin edge (groute_60) gave a route stage
-  whose incremental route ended congested, so whether they remove the
-  shorts is not known (`runs/signoff_7.rst`, Section 3). signoff_10 has
-  nine, seven of them on the strap 8.9 um beyond the pin edge of BUF_2
-  and BUF_3 (y = 781.12 um).
+- The ECO still destroys the wires of each net that it changes, and the
+  detailed router routes such a net again as a whole even with its wires
+  kept (eco_probe_1, `runs/signoff_13.rst`, Section 2). The nets now
+  keep the guides that they had (R52); a changed net whose old guides
+  run through a crowded gcell can still take a worse route than before.
+- The sign-off and the flow read different setup on the same layout:
+  +0.149 ns at sign-off against +0.007 ns on the flow's extraction of
+  signoff_13's final layout (signoff_10: -0.245 against -0.361 ns). The
+  sign-off reads the installed flow platform's standard-cell Liberty
+  (revision 0.1.3) and the flow the kit's (0.1.4), which gave 0.18 ns of
+  difference on signoff_8's layout (`runs/signoff_7.rst`, Section 7); the
+  flow's figure is the one that its repairs aim at.
+- The Metal5 shorts at the macros' pin edges (R38) are gone from
+  signoff_13 because the ECO no longer sends its changed nets along new
+  guides (R52), not because anything keeps a net off those straps: the
+  held-back Metal5 capacity tried before slowed the route stage's
+  incremental global route past 44 minutes, and on Metal2 to Metal4 the
+  router's region adjustment underflowed (`runs/droute_4.rst`, Section
+  4). signoff_13's first ECO pass still left one such short
+  (`fft_bist_rdata_a[15]` at y = 161.46 um over FFT_D128), which its
+  second pass's route removed.
 - Yosys's synth script is run as its steps with one option changed
   (`memory -nowiden`, R39); a Yosys release that changes that script
   needs the list in `flow/synth.tcl` brought in line.
@@ -271,7 +254,9 @@ checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
-From a clean checkout with an empty HOME it passed in 39 min 54 s at
+From a clean checkout with an empty HOME it passed in about 43 minutes
+at commit 9dcd88a (25 December 2026, on seven of the machine's fifteen
+cores beside signoff_13's ECO), in 39 min 54 s at
 commit 520da75 (25 December 2026, on seven of the machine's fifteen
 cores beside signoff_12's ECO, 27 of them in the mutant check) and in
 27 min 57 s at commit "End the detailed route after twenty iterations"
@@ -280,7 +265,8 @@ placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (port, fanout, slew, capacitance and setup buffers,
 hold delay cells and antenna diodes, in two passes of one detailed route
-each, then an antenna pass on the second pass's routes), and `make signoff` rebuilds to the filled GDS,
+each, then an antenna pass on the second pass's routes; each changed net
+is routed again inside the guides that it had before the pass), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2); `make signoff SIGNOFF_ARGS=--record`
