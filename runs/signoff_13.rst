@@ -184,4 +184,21 @@ The spare stage is signoff_10's and signoff_12's, and so is its miss.
 With the run's report read, the pending rows of antenna, electrical,
 slack, routing and lvs were removed from ``signoff/pending``; the rows
 left are TM2.c (review R13) and the project's own ``implementation``
-row.
+row. The five checks were then run again on the same build against that
+list, in a folder of their own (``signoff run signoff/tbaq.toml --only
+antenna,electrical,slack,routing,lvs --out build/signoff-pending``,
+commit facbd3c, 22:29 to 22:56 UTC):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 109 s
+   PASS  electrical   28 of 28 items passed, 261 s
+   PASS  slack        63 of 63 items passed, 263 s
+   PASS  routing      6 of 6 items passed, 1317 s
+   PASS  lvs          12 of 12 items passed, 1332 s
+   SIGNOFF PARTIAL tbaq (not signed off): 5 passed; not run: lock, design, ...
+
+No whole run with this pending list was made in the session: the DRC
+check alone took 77 minutes of the full run. A whole run on this layout
+would read SIGNOFF OPEN, with TM2.c its one open item, if every other
+check reads as it did here; that is inferred, not run.

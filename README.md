@@ -23,7 +23,9 @@ crossings, clocks, power, IR (VDD 14.3 mV, 1.20%), coverage, mutants,
 structure and placement. The run's own verdict line reads SIGNOFF FAIL,
 because the pending rows of antenna, electrical, slack, routing and lvs
 still listed signoff_10's misses, and the tool fails a row under which
-nothing fails; those rows are removed (Section 5 of the record). The project's
+nothing fails; those rows are removed, and the five checks pass when
+run again against the present list with `--only` (Section 5 of the
+record). No whole sign-off run with the present list has been made. The project's
 scan-shift, four-state, floorplan and TopMetal2 checks pass on the final
 database; its spare-cell reach misses by 0.4 um at one point (Known
 misses).
