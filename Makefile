@@ -35,7 +35,7 @@ define run
 	@$(2) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 endef
 
-.PHONY: all synth scan floorplan pdn place stitch spares cts groute droute eco final views image images \
+.PHONY: all synth scan floorplan pdn place stitch spares cts groute droute eco eco_spares final views image images \
         check-floorplan check-scan check-spares check-final early ci-flow clean-flow signoff
 
 all: place
@@ -56,6 +56,7 @@ SOURCES_cts       := flow/cts.tcl flow/report.tcl $(SETTINGS)
 SOURCES_groute    := flow/groute.tcl flow/report.tcl $(SETTINGS)
 SOURCES_droute    := flow/droute.tcl flow/report.tcl $(SETTINGS)
 SOURCES_eco       := flow/eco.tcl flow/report.tcl $(SETTINGS)
+SOURCES_eco_spares := flow/eco_spares.tcl $(SETTINGS)
 SOURCES_final     := flow/final.tcl $(SETTINGS)
 SOURCES_gds       := flow/gds.py flow/fill.py
 
@@ -97,6 +98,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
 eco: $(BUILD)/eco.odb
+eco_spares: $(BUILD)/eco_spares.odb
 final: $(BUILD)/final.gds
 
 $(BUILD)/stitch.odb: $(BUILD)/place.odb $(STAMPS)/stitch.md5
@@ -125,7 +127,13 @@ $(BUILD)/eco.odb: $(BUILD)/droute.odb $(STAMPS)/eco.md5
 	$(call run,eco_2,env ECO_PASS=all ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl)
 	$(call run,eco,env ECO_PASS=antenna ECO_FROM=eco_2 ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.md5
+# Single spare-cluster members moved into decap room until every point of
+# the core lies within the spare-cell reach, and their tie nets routed
+# again (flow/eco_spares.tcl)
+$(BUILD)/eco_spares.odb: $(BUILD)/eco.odb $(STAMPS)/eco_spares.md5
+	$(call run,eco_spares,$(OPENROAD) flow/eco_spares.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco_spares.odb $(STAMPS)/final.md5
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
 # The routed DEF is streamed with the kit's cell layouts, then filled

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage eco
+load_stage eco_spares
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/tbaq_func.sdc
 routing_setup
