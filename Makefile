@@ -36,7 +36,7 @@ define run
 endef
 
 .PHONY: all synth scan floorplan pdn place stitch spares cts groute droute eco eco_spares final views image images \
-        check-floorplan check-scan check-spares check-final early ci-flow clean-flow signoff
+        check-floorplan check-scan check-spares check-final early ci-flow clean-flow signoff final-spares-map
 
 all: place
 
@@ -172,6 +172,13 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb flow/image.py
 $(BUILD)/reports/spares_map.png: $(BUILD)/spares.odb flow/spares_map.py
 	$(call run,image_spares,klayout -zz -r flow/spares_map.py -rd placed=$(BUILD)/spares.def \
 		-rd clusters=$(BUILD)/reports/spares.txt -rd png=$@ -rd lefs="$(KIT_LEFS)")
+
+# Hand-off spare-cell map: the clusters' centres on the final layout
+final-spares-map: $(BUILD)/reports/final_spares_map.png
+
+$(BUILD)/reports/final_spares_map.png: $(BUILD)/final.odb flow/spares_map.py
+	$(call run,image_final_spares,klayout -zz -r flow/spares_map.py -rd placed=$(BUILD)/final.def \
+		-rd clusters=$(BUILD)/reports/spare_map.txt -rd png=$@ -rd lefs="$(KIT_LEFS)")
 
 # Congested gcells of the first global route over the clock-tree placement.
 # The route stage stops on congestion, so this picture follows its report.

@@ -137,9 +137,10 @@ named in Section 2.
        halo and two rows behind every macro on the north or south core
        edge that is too tall for a cluster to reach across (R27).
      - ``scripts/check_spares.tcl`` on every placed database
-     - Passes on the spare-cell database of the committed floorplan: worst
-       point 147.6 um from a cluster, 162 clusters. Not yet run on a
-       routed database
+     - Passes on the final database of signoff_14: worst point
+       149.4 um from a cluster, 159 clusters, after the spare-reach ECO
+       moved one member (R53, ``runs/signoff_14.rst``). signoff_10's and
+       signoff_13's final databases missed by 0.4 um
    * - R12
      - A 40 um pin channel between two 784 um buffer macros was 89% full
        with capture flops, multiplexers and one tie cell a pin.
@@ -698,6 +699,24 @@ named in Section 2.
        first pass routed to one violation at +0.007 ns, its second to
        none, and its sign-off passes routing, LVS, antenna, slack and
        electrical
+   * - R53
+     - The spare stage places each cluster's members side by side
+       eastward from the site that its cover was computed for, so the
+       cluster's centre, from which the spare-cell check measures, lies
+       east of that site; signoff_10's and signoff_13's final databases
+       read 150.4 um at one grid point over BUF_3, against 150.
+     - Medium
+     - A spare-reach ECO stage on the routed database
+       (``flow/eco_spares.tcl``, commit 2d6133e) moves single members of
+       the clusters nearest the worst point into decap room beside their
+       cluster while the worst point lies beyond 149.5 um, and routes
+       their tie nets again. The spare stage is unchanged: centring its
+       members (149.8 um on signoff_12's stitched database,
+       ``runs/signoff_12.rst``, Section 7) changes every later stage.
+     - signoff_14 (``runs/signoff_14.rst``)
+     - Closed: one member moved (``spare_060_mux2``, 11.8 um), one tie
+       net routed again with no violation, and the check reads 149.4 um
+       on the final database with timing unchanged
 
 2. Status
 =========

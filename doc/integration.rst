@@ -13,7 +13,10 @@ Tickhill-TBAQ integration notes
 The formatter carries two instances of ``tbaq``, one for each
 polarization. The block is delivered as a hard macro with its GDS, LEF
 abstract, Liberty views at the slow, typical and fast corners, final
-netlist, SPEF and the SDC of each timing mode.
+netlist, SPEF and the SDC of each timing mode, with the spare-cell map
+(each cluster's name, centre and member count on the final layout,
+written by ``flow/eco_spares.tcl``) and the BIST results of the final
+netlist.
 
 2. Clocks and resets
 ====================

@@ -27,14 +27,16 @@ view.set_config("text-visible", "false")
 layout = view.active_cellview().layout()
 top = layout.top_cell()
 
-# Reach circles of 150 um and cluster centres, from the map that the stage wrote
+# Reach circles of 150 um and cluster centres, from the map that a stage
+# wrote: the spare stage's sites (cluster, x, y) or the spare-reach ECO's
+# centres on the final layout (cluster, x, y, members)
 reach = layout.layer(1002, 0)
 centre = layout.layer(1003, 0)
 radius = 150.0 / layout.dbu
 with open(clusters) as handle:
     for line in handle:
         fields = line.split()
-        if len(fields) != 3 or not fields[0].startswith("spare_"):
+        if len(fields) not in (3, 4) or not fields[0].startswith("spare_"):
             continue
         x = float(fields[1]) / layout.dbu
         y = float(fields[2]) / layout.dbu

@@ -123,6 +123,8 @@ eco_6 (stopped)            eco, iter. 48                                        
 signoff_13, eco_1          eco, first pass   +0.007    0.000     +0.031                1          not recorded
 signoff_13, eco            eco, third pass   +0.007    0.000     +0.031                0          not recorded
 signoff_13, sign-off       sign-off          +0.149    0.000     +0.046    0           0          1,185,120
+signoff_14, eco_spares     eco, spare reach  +0.007    0.000     +0.031                0          not recorded
+signoff_14, sign-off       sign-off          +0.149    0.000     +0.046    0           0          1,185,120
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -190,6 +192,11 @@ second; eco_6 is the unchanged ECO on the same route, stopped; the
 signoff_13 ECO rows give the flow's extraction and the router's count
 at the end of the pass, and its sign-off row is as signoff_10's. Its
 earlier stages are signoff_12's rows.
+signoff_14 is described in ``signoff_14.rst``: its spare-reach ECO row
+gives the final stage's extraction (the stage itself reports no timing)
+and the router's count at the end of the stage, and its sign-off row is
+as signoff_10's. Its earlier stages are signoff_13's and signoff_12's
+rows.
 
 2. Records
 ==========

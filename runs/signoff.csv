@@ -12,4 +12,4 @@ tbaq,power_mw,118.387
 tbaq,setup_slack_ns,0.148955
 tbaq,synth_cells,55434
 tbaq,timed_endpoints,53661
-tbaq,wire_length_um,5.05438e+06
+tbaq,wire_length_um,5.05439e+06

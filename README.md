@@ -11,41 +11,48 @@ macros.
 
 **The block is not signed off: one item of the sign-off stays open,
 TM2.c** (TopMetal2 density, which only the chip can meet, review R13).
-signoff_13 (`runs/signoff_13.rst`) ran `make signoff
+signoff_14 (`runs/signoff_14.rst`) ran `make signoff
 SIGNOFF_ARGS=--record` to a filled GDS, the hand-off views and a full
-sign-off report in every mode, lock compared. Every other check passes
-on its final layout: setup +0.149 ns at the slow corner in func and
-mbist, hold +0.046 ns at the fast corner, no pin over its slew,
-capacitance or fanout limit and every switching input port buffered
-(electrical), no net over its antenna ratio, a clean routing check and
-LVS, and bench on the final netlist with every macro's BIST, equiv, rtl,
-crossings, clocks, power, IR (VDD 14.3 mV, 1.20%), coverage, mutants,
-structure and placement. The run's own verdict line reads SIGNOFF FAIL,
-because the pending rows of antenna, electrical, slack, routing and lvs
-still listed signoff_10's misses, and the tool fails a row under which
-nothing fails; those rows are removed, and the five checks pass when
-run again against the present list with `--only` (Section 5 of the
-record). No whole sign-off run with the present list has been made. The project's
-scan-shift, four-state, floorplan and TopMetal2 checks pass on the final
-database; its spare-cell reach misses by 0.4 um at one point (Known
-misses).
+sign-off report in every mode, lock compared, against the present
+pending list, and its verdict reads SIGNOFF OPEN with TM2.c its one open
+item. Every other check passes on its final layout: setup +0.149 ns at
+the slow corner in func and mbist, hold +0.046 ns at the fast corner, no
+pin over its slew, capacitance or fanout limit and every switching input
+port buffered (electrical), no net over its antenna ratio, a clean
+routing check and LVS, and bench on the final netlist with every
+macro's BIST, equiv, rtl, crossings, clocks, power, IR (VDD 14.3 mV,
+1.20%), coverage, mutants, structure and placement. The project's
+scan-shift, four-state, floorplan, spare-cell and TopMetal2 checks pass
+on the final database; the spare-cell reach reads 149.4 um against 150.
 
-signoff_13's stages through the detailed route are signoff_12's clean
+signoff_14's stages through the detailed route are signoff_12's clean
 run (`runs/signoff_12.rst`, Section 3: a clean clone of a369baa, whose
-sources of those stages are the same in this commit); the ECO, final
-stage, GDS, fill, views and sign-off ran from commit 9dcd88a. Against
-signoff_10, the last full sign-off before it (`runs/signoff_9.rst`,
-Section 8), setup went from -0.245 to +0.149 ns, slew and capacitance
-pins from 11 to none, unbuffered ports from 10 to none, antenna nets
-from 2 to none, Metal5 shorts from 9 to none and LVS shorts from 2 to
-none. The changes between them are in the ECO: port buffers (R48),
-fanout counted without diodes (R49), a setup repair at the slowest edge
-of each miss (R50), an antenna pass on the second pass's routes (R51),
-and, decisive for the routes, each changed net routed again inside the
-guides that it had before the pass instead of the incremental global
-route's (R52): signoff_12's first pass, without it, detoured its diode
-nets to -6.044 ns and ten strap shorts, and signoff_13's first pass read
-+0.007 ns with one violation, which its second pass removed.
+sources of those stages are the same in this commit), and its timing
+ECO is signoff_13's (commit 9dcd88a, `runs/signoff_13.rst`); the
+spare-reach ECO stage, final stage, GDS, fill, views and sign-off ran
+from commit 2d6133e. The spare-reach ECO (R53) moved one member of the
+cluster nearest the worst point, `spare_060_mux2`, 11.8 um into decap
+room beside its cluster and routed its tie net again with no violation;
+the worst point went from 150.4 to 149.4 um, and timing and every
+sign-off figure but the wire length stayed as signoff_13's.
+
+Against signoff_10, the last full sign-off before signoff_13
+(`runs/signoff_9.rst`, Section 8), setup went from -0.245 to +0.149 ns,
+slew and capacitance pins from 11 to none, unbuffered ports from 10 to
+none, antenna nets from 2 to none, Metal5 shorts from 9 to none and LVS
+shorts from 2 to none. The changes between them are in the ECO: port
+buffers (R48), fanout counted without diodes (R49), a setup repair at
+the slowest edge of each miss (R50), an antenna pass on the second
+pass's routes (R51), and, decisive for the routes, each changed net
+routed again inside the guides that it had before the pass instead of
+the incremental global route's (R52): signoff_12's first pass, without
+it, detoured its diode nets to -6.044 ns and ten strap shorts, and
+signoff_13's first pass read +0.007 ns with one violation, which its
+second pass removed.
+
+![Final layout of signoff_14 after the timing and spare-reach ECOs and the final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_14.png)
+
+![Hand-off spare-cell map of signoff_14: each cluster's centre on the final layout with its 150 um reach (make final-spares-map)](runs/signoff_14_spares.png)
 
 ![Final layout of signoff_13 after its three ECO passes and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_13.png)
 
@@ -72,21 +79,21 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.149 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.region_select[4]_reg/Q` to `addr_short_2[7]_reg/D`, at sign-off of signoff_13's final layout; the flow's own extraction read +0.007 ns on the same layout. Earlier: −4.092 ns (signoff_4), −0.245 ns (signoff_10). | `runs/signoff_13.rst`, `runs/signoff.csv` |
-| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.046 ns at the fast corner, `u_test.u_mbist.u_diag.data_short[27]_reg/Q` to an SCD input (signoff_13); earlier −0.034 ns in shift (signoff_4) | `runs/signoff_13.rst` |
-| Routing | no overflow, no DRC | no congested gcell in the route stage; 2 detailed-route violations, and none after the second of the three ECO passes; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,551 signal nets (signoff_13). Earlier: 9 Metal5 shorts with the SRAM grid's straps after the ECO (signoff_10, R38) | `runs/signoff_13.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_13.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_13) | `runs/signoff.csv` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.149 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.region_select[4]_reg/Q` to `addr_short_2[7]_reg/D`, at sign-off of signoff_14's final layout (signoff_13's the same); the flow's own extraction read +0.007 ns on the same layout. Earlier: −4.092 ns (signoff_4), −0.245 ns (signoff_10). | `runs/signoff_14.rst`, `runs/signoff.csv` |
+| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.046 ns at the fast corner, `u_test.u_mbist.u_diag.data_short[27]_reg/Q` to an SCD input (signoff_14, as signoff_13); earlier −0.034 ns in shift (signoff_4) | `runs/signoff_14.rst` |
+| Routing | no overflow, no DRC | no congested gcell in the route stage; 2 detailed-route violations, and none after the second of the three ECO passes; the spare-reach ECO's route of one tie net ended with none; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,551 signal nets (signoff_14, as signoff_13). Earlier: 9 Metal5 shorts with the SRAM grid's straps after the ECO (signoff_10, R38) | `runs/signoff_13.rst`, `runs/signoff_14.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_14, as signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_14.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_14) | `runs/signoff.csv` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die, 52.9% | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_13's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_13.rst` |
-| Spare cells | every point within 150 um of a cluster | misses: worst point 150.4 um, 1 of 156,102 grid points beyond, 159 clusters, on signoff_10's final database (signoff_4: 148.4 um, 162 clusters) | `scripts/check_spares.tcl`, `runs/signoff_9.rst` |
+| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_14's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_14.rst` |
+| Spare cells | every point within 150 um of a cluster | worst point 149.4 um, 0 of 156,102 grid points beyond, 159 clusters, on signoff_14's final database after the spare-reach ECO moved one member; 150.4 um before it (signoff_10, signoff_13), 148.4 um on signoff_4 with 162 clusters | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_14.rst` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below | `signoff run --only mutants`, with the bench of this commit |
-| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_13's final netlist and the synthesized one | `runs/signoff_13.rst` |
-| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` runs on signoff_13's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_13 |
-| Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.196%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_13) | `runs/signoff_13.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_13's filled GDS; LVS compares 141,883 instances, 61,500 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_13). Earlier: 2 LVS shorts and 2 antenna nets (signoff_10) | `runs/signoff_13.rst` |
+| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_14's final netlist and the synthesized one | `runs/signoff_14.rst` |
+| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` runs on signoff_14's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_14 |
+| Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.196%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_14, as signoff_13) | `runs/signoff_14.rst`, `runs/signoff.csv` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_14's filled GDS; LVS compares 141,885 instances, 61,500 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_14). Earlier: 2 LVS shorts and 2 antenna nets (signoff_10) | `runs/signoff_14.rst` |
 
 ## RTL freeze
 
@@ -129,11 +136,6 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 - The IR sources in `signoff/tbaq.toml` are the supply pins' centres as
   the grid stage places them on this die; the chip's bumps are not known
   here.
-- The spare-cell reach misses by 0.4 um on signoff_13's final database,
-  as on signoff_10's: the point (1390, 878) um over BUF_3 is 150.4 um from
-  the nearest of 159 clusters. The spare stage places its clusters from
-  the channel geometry, which the floorplan of R45 changed; it has not
-  been adjusted.
 - The ten scan inputs that signoff_10 found without a port buffer
   (`scan_in[5]` to `scan_in[9]` and `scan_in[11]` to `scan_in[15]`) are
   buffered by the ECO (R48), and signoff_13's electrical check passes;
@@ -141,11 +143,13 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   the chains' first flops across the core, so the later passes gave five
   of their nets antenna diodes. They would belong in the stitch stage,
   which would need a full run.
-- The spare-cell stage places a cluster's members eastward from its
-  site, so the cluster's centre lies east of where its cover was
-  computed. Centring them on the site took the reach on signoff_12's
-  stitched database from 150.4 to 149.8 um (a pass with 0.2 um to
-  spare), but it changes every later stage and is not in the flow
+- The spare-cell stage still places a cluster's members eastward from
+  its site, so the cluster's centre lies east of where its cover was
+  computed, and the final database met the reach only after the
+  spare-reach ECO moved one member (R53); the margin is 0.6 um at
+  (2055, 608) um. Centring the members in the spare stage took the
+  reach on signoff_12's stitched database from 150.4 to 149.8 um, but it
+  changes every later stage and is not in the flow
   (`runs/signoff_12.rst`, Section 7).
 - The clock pin that read 172.9 ps against 150 in signoff_4 is gone: the
   worst clock pin of signoff_10 reads 58.6 ps; which change removed it
@@ -256,8 +260,10 @@ checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
-From a clean checkout with an empty HOME it passed in about 43 minutes
-at commit 9dcd88a (25 December 2026, on seven of the machine's fifteen
+From a clean checkout with an empty HOME it passed in about 42 minutes
+at commit 2d6133e (26 December 2026, on seven of the machine's fifteen
+cores beside signoff_14's spare-reach ECO, final stage and fill), in
+about 43 minutes at commit 9dcd88a (25 December 2026, on seven of the machine's fifteen
 cores beside signoff_13's ECO), in 39 min 54 s at
 commit 520da75 (25 December 2026, on seven of the machine's fifteen
 cores beside signoff_12's ECO, 27 of them in the mutant check) and in
@@ -268,7 +274,11 @@ placed database, `make groute` runs the flow through the route stage,
 the routed database (port, fanout, slew, capacitance and setup buffers,
 hold delay cells and antenna diodes, in two passes of one detailed route
 each, then an antenna pass on the second pass's routes; each changed net
-is routed again inside the guides that it had before the pass), and `make signoff` rebuilds to the filled GDS,
+is routed again inside the guides that it had before the pass), `make eco_spares` the spare-reach ECO (single
+spare-cluster members moved into decap room beside their cluster until
+every point of the core is within reach, and their tie nets routed
+again), `make final-spares-map` the picture of the hand-off spare-cell
+map, and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2); `make signoff SIGNOFF_ARGS=--record`
