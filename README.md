@@ -260,8 +260,10 @@ checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation and the TopMetal2 check's run on a case where it must fail.
-From a clean checkout with an empty HOME it passed in about 42 minutes
-at commit 2d6133e (26 December 2026, on seven of the machine's fifteen
+From a clean checkout with an empty HOME it passed in about 49 minutes
+at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
+cores beside a clean-clone flow run on the other eight), in about 42
+minutes at commit 2d6133e (26 December 2026, on seven of the machine's fifteen
 cores beside signoff_14's spare-reach ECO, final stage and fill), in
 about 43 minutes at commit 9dcd88a (25 December 2026, on seven of the machine's fifteen
 cores beside signoff_13's ECO), in 39 min 54 s at
