@@ -249,7 +249,8 @@ include mk/checks.mk
 .PHONY: ci
 
 # Function checks, the flow through placement and scan stitching with the
-# floorplan and scan checks, the early sign-off run and both own simulations
+# floorplan and scan checks, the early sign-off run, both own simulations
+# and the proof of the BIST compare's region rule
 ci:
 	signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	@$(MAKE) --no-print-directory ci-flow
@@ -259,3 +260,4 @@ ci:
 	@$(MAKE) --no-print-directory check-scan
 	@$(MAKE) --no-print-directory scan-sim
 	@$(MAKE) --no-print-directory topmetal2-selftest
+	@$(MAKE) --no-print-directory formal-region

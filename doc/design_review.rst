@@ -269,9 +269,16 @@ named in Section 2.
      - Low
      - The compare takes only the register of the region that holds the
        macro under test.
-     - No bench run forces a regional register, so this rests on the RTL
-       as read
-     - Open
+     - Proof ``make formal-region`` (``tests/formal/mbist_region_miter.sv``):
+       two copies of the compare logic, the macro under test held, every
+       bit of the other regions' registers free to differ in every cycle;
+       SymbiYosys (abc pdr) proves every output of the two copies equal in
+       every cycle after reset. The same proof finds a counterexample on a
+       copy that takes the OR of all five registers and on one that
+       compares BUF_3 against buffer half 1. No bench run forces a regional
+       register; the proof covers the compare logic, not the wiring of the
+       gather registers in ``rtl/tbaq.sv``
+     - Passes
    * - R25
      - The buffer reader selected its word from the capture flops of all
        eight macros at the prefetch FIFO in channel B, so 4 x 48 bits of

@@ -1,6 +1,7 @@
 # ======================================================================
 # checks.mk
-# Four-state reset and scan shift simulations, and the global-router probe
+# Four-state reset and scan shift simulations, the global-router probe and
+# the proof of the BIST compare's region rule
 # ======================================================================
 
 BUILD  ?= build/flow
@@ -74,3 +75,19 @@ topmetal2-selftest:
 	if [ $$rc -ne 0 ] && echo "$$out" | grep -q "^TOPMETAL2 FAIL 1 shapes on layer 134"; then \
 		echo "topmetal2-selftest: the check fails on the case, as it must"; \
 	else echo "topmetal2-selftest: the check did not find the case's TopMetal2 box"; exit 1; fi
+
+# ======================================================================
+# Proof of the BIST compare's region rule (review R24)
+# ======================================================================
+
+.PHONY: formal-region
+
+FORMAL_INPUTS := rtl/tbaq_mbist_pkg.sv rtl/tbaq_mbist_pattern.sv rtl/tbaq_mbist_diag.sv \
+                 tests/formal/mbist_region_miter.sv scripts/formal_region.sh
+
+formal-region: $(CHECKS)/formal_region.pass
+
+$(CHECKS)/formal_region.pass: $(FORMAL_INPUTS)
+	@rm -f $@
+	FORMAL_DIR=$(CHECKS)/formal_region scripts/formal_region.sh
+	@touch $@

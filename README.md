@@ -130,9 +130,11 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   so no bench run tells it apart. The two reset-synchronizer survivors of
   the earlier bench (35 and 102) are caught by the core-release trials of
   the `resets` run.
-- No bench run forces a regional BIST read-data register, so the rule that
-  a fault there is never charged to another region's macro rests on the
-  RTL as read (review R24).
+- No bench run forces a regional BIST read-data register. The rule that
+  a fault there is never charged to another region's macro is proved on
+  the compare logic (`make formal-region`, review R24); the wiring of the
+  five gather registers into the 208-bit bus in `rtl/tbaq.sv` is outside
+  the proof and rests on the bench's BIST runs and the RTL as read.
 - The IR sources in `signoff/tbaq.toml` are the supply pins' centres as
   the grid stage places them on this die; the chip's bumps are not known
   here.
@@ -233,9 +235,10 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 | `tb/` | Self-checking top-level testbench and SRAM models with fault injection |
 | `model/` | Bit-exact reference model, Lloyd-Max generator and test-case generator |
 | `tests/cases/` | Generated stimulus and expected output of each bench case |
+| `tests/fourstate/`, `tests/scan/`, `tests/formal/` | Benches of the four-state and scan shift simulations, and the harness of the BIST region proof |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | Tcl and Python scripts of each flow stage |
-| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe |
+| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe, BIST region proof |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, BIST, floorplan, integration notes, review table |
 | `runs/` | Run table and run records |
@@ -243,7 +246,7 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 ## Tools
 
 The flow uses Yosys with its built-in `read_slang`, OpenROAD, KLayout,
-Verilator 5, Icarus Verilog 13 and Python 3 with NumPy, as installed on the
+Verilator 5, Icarus Verilog 13, SymbiYosys with ABC and Python 3 with NumPy, as installed on the
 build machine, and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off is the
 installed command `signoff`, which the project needs and does not contain.
 Only its SIGNOFF PASS counts as signed off.
@@ -259,7 +262,9 @@ the flow through placement and scan stitching with the floorplan and scan
 checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
-simulation and the TopMetal2 check's run on a case where it must fail.
+simulation, the TopMetal2 check's run on a case where it must fail, and
+the proof of the BIST compare's region rule with its runs on two faulty
+copies, where it must fail (`make formal-region`, review R24).
 From a clean checkout with an empty HOME it passed in about 49 minutes
 at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
 cores beside a clean-clone flow run on the other eight), in about 42
