@@ -250,7 +250,7 @@ include mk/checks.mk
 
 # Function checks, the flow through placement and scan stitching with the
 # floorplan and scan checks, the early sign-off run, both own simulations
-# and the proof of the BIST compare's region rule
+# and the proofs on the BIST
 ci:
 	signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	@$(MAKE) --no-print-directory ci-flow
@@ -260,4 +260,4 @@ ci:
 	@$(MAKE) --no-print-directory check-scan
 	@$(MAKE) --no-print-directory scan-sim
 	@$(MAKE) --no-print-directory topmetal2-selftest
-	@$(MAKE) --no-print-directory formal-region
+	@$(MAKE) --no-print-directory formal

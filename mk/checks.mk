@@ -1,7 +1,7 @@
 # ======================================================================
 # checks.mk
 # Four-state reset and scan shift simulations, the global-router probe and
-# the proof of the BIST compare's region rule
+# the proofs on the BIST
 # ======================================================================
 
 BUILD  ?= build/flow
@@ -77,17 +77,26 @@ topmetal2-selftest:
 	else echo "topmetal2-selftest: the check did not find the case's TopMetal2 box"; exit 1; fi
 
 # ======================================================================
-# Proof of the BIST compare's region rule (review R24)
+# Proofs on the BIST: the compare's region rule (review R24), and that the
+# mutant check's survivor 91 changes only the SRAM buses of idle ports
 # ======================================================================
 
-.PHONY: formal-region
+.PHONY: formal formal-region formal-next-macro
 
-FORMAL_INPUTS := rtl/tbaq_mbist_pkg.sv rtl/tbaq_mbist_pattern.sv rtl/tbaq_mbist_diag.sv \
-                 tests/formal/mbist_region_miter.sv scripts/formal_region.sh
+FORMAL_RTL := rtl/tbaq_mbist_pkg.sv rtl/tbaq_mbist_pattern.sv rtl/tbaq_mbist_diag.sv
+
+formal: formal-region formal-next-macro
 
 formal-region: $(CHECKS)/formal_region.pass
 
-$(CHECKS)/formal_region.pass: $(FORMAL_INPUTS)
+$(CHECKS)/formal_region.pass: $(FORMAL_RTL) tests/formal/mbist_region_miter.sv scripts/formal_region.sh
 	@rm -f $@
 	FORMAL_DIR=$(CHECKS)/formal_region scripts/formal_region.sh
+	@touch $@
+
+formal-next-macro: $(CHECKS)/formal_next_macro.pass
+
+$(CHECKS)/formal_next_macro.pass: $(FORMAL_RTL) rtl/tbaq_mbist_seq.sv rtl/tbaq_mbist.sv                                   tests/formal/mbist_next_macro_miter.sv scripts/formal_next_macro.sh
+	@rm -f $@
+	FORMAL_DIR=$(CHECKS)/formal_next_macro scripts/formal_next_macro.sh
 	@touch $@

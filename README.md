@@ -89,7 +89,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_14's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_14.rst` |
 | Spare cells | every point within 150 um of a cluster | worst point 149.4 um, 0 of 156,102 grid points beyond, 159 clusters, on signoff_14's final database after the spare-reach ECO moved one member; 150.4 um before it (signoff_10, signoff_13), 148.4 um on signoff_4 with 162 clusters | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_14.rst` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below | `signoff run --only mutants`, with the bench of this commit |
+| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below, proved to change only idle SRAM buses (`make formal-next-macro`) | `signoff run --only mutants`, with the bench of this commit |
 | Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_14's final netlist and the synthesized one | `runs/signoff_14.rst` |
 | Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` runs on signoff_14's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_14 |
 | Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.196%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_14, as signoff_13) | `runs/signoff_14.rst`, `runs/signoff.csv` |
@@ -124,10 +124,16 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 ## Known misses
 
 - One mutant survives the bench: the BIST's next-macro condition stuck at 1
-  (survivor 91, `rtl/tbaq_mbist.sv`). By the RTL as read, it changes only the macro register's
-  value after a run has ended, which reaches the ports only as the address
-  and data of a disabled SRAM until the next run loads the register again,
-  so no bench run tells it apart. The two reset-synchronizer survivors of
+  in the logic of the macro register (survivor 91, `rtl/tbaq_mbist.sv`,
+  as the mutant check of 26 December 2026 names it). It advances the
+  macro register after a run has ended, until the next run loads it
+  again. `make formal-next-macro` proves, by k-induction on the BIST with
+  and without the change from a start of zeros, that every output of the
+  BIST is the same in every cycle except the shared SRAM address and data
+  buses while no macro on their port is enabled, so no bench can tell it
+  apart at the block's ports. The mutant check sets such a mutant aside
+  when its own analysis finishes; on this design it does not, and 91
+  stays a survivor within the check's bar (19 of 20). The two reset-synchronizer survivors of
   the earlier bench (35 and 102) are caught by the core-release trials of
   the `resets` run.
 - No bench run forces a regional BIST read-data register. The rule that
@@ -235,10 +241,10 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 | `tb/` | Self-checking top-level testbench and SRAM models with fault injection |
 | `model/` | Bit-exact reference model, Lloyd-Max generator and test-case generator |
 | `tests/cases/` | Generated stimulus and expected output of each bench case |
-| `tests/fourstate/`, `tests/scan/`, `tests/formal/` | Benches of the four-state and scan shift simulations, and the harness of the BIST region proof |
+| `tests/fourstate/`, `tests/scan/`, `tests/formal/` | Benches of the four-state and scan shift simulations, and the harnesses of the BIST proofs |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | Tcl and Python scripts of each flow stage |
-| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe, BIST region proof |
+| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe, BIST proofs |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, BIST, floorplan, integration notes, review table |
 | `runs/` | Run table and run records |
@@ -246,7 +252,7 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 ## Tools
 
 The flow uses Yosys with its built-in `read_slang`, OpenROAD, KLayout,
-Verilator 5, Icarus Verilog 13, SymbiYosys with ABC and Python 3 with NumPy, as installed on the
+Verilator 5, Icarus Verilog 13, SymbiYosys with ABC and Yices, and Python 3 with NumPy, as installed on the
 build machine, and the IHP SG13G2 kit in `$PDK_ROOT`. Sign-off is the
 installed command `signoff`, which the project needs and does not contain.
 Only its SIGNOFF PASS counts as signed off.
@@ -263,8 +269,10 @@ checks, `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation, the TopMetal2 check's run on a case where it must fail, and
-the proof of the BIST compare's region rule with its runs on two faulty
-copies, where it must fail (`make formal-region`, review R24).
+two proofs on the BIST with their runs on faulty copies, where they must
+fail (`make formal`): the compare's region rule (`make formal-region`,
+review R24) and the equivalence at the BIST's outputs of mutant
+survivor 91 but for idle SRAM buses (`make formal-next-macro`).
 From a clean checkout with an empty HOME it passed in about 49 minutes
 at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
 cores beside a clean-clone flow run on the other eight), in about 42
