@@ -28,8 +28,13 @@ edge east of the FFT row.
 
 Every figure in this document comes from the flow's own report
 (``build/flow/reports/floorplan.txt``) and floorplan database for the RTL
-as committed on 23 December 2026, as built by signoff_10
-(``runs/signoff_9.rst``) on 25 December 2026. The outline is derived again from the measured cell area
+as committed on 23 December 2026. The outline and area figures of
+Section 2 are those of signoff_15's clean run of commit 5879b1a on
+26 December 2026 (``runs/signoff_15.rst``), whose synthesized netlist is
+signoff_12's; the earlier figures of signoff_10 (``runs/signoff_9.rst``),
+made before synthesis's memory inference changed (review R39), were
+987,572 um² of cells and a die 0.48 um wider. The macro positions are the
+same in both. The outline is derived again from the measured cell area
 at every run until RTL freeze, so the figures move with the RTL.
 
 2. Outline
@@ -50,10 +55,10 @@ Term                                        Area (um²)
 Macros, 5 two-port, 2 maps, 8 buffers       1,738,407
 Halos of 10 um                              260,334
 Keep-out, 160 x 160 um                      25,600
-Standard cells after scan replacement       987,572
+Standard cells after scan replacement       986,526
 Spare-cell allowance                        13,000
-Cells and spares divided by 0.53            1,887,873
-Core area                                   3,917,587
+Cells and spares divided by 0.53            1,885,897
+Core area                                   3,916,838
 ==========================================  ===============
 
 2.2 Dimensions
@@ -67,12 +72,12 @@ height to the 3.78 um row. The resulting dimensions are listed below.
 ======================  ==========  ==========
 Item                    Width (um)  Height (um)
 ======================  ==========  ==========
-Die                     2,519.04    1,576.26
-Core                    2,509.44    1,561.14
+Die                     2,518.56    1,576.26
+Core                    2,508.96    1,561.14
 ======================  ==========  ==========
 
 The die ratio is 1.598:1. The starting utilization of the free core is
-52.9% with the spare allowance.
+52.8% with the spare allowance (52.82% in the report).
 
 3. Macro arrangement
 ====================
@@ -141,12 +146,12 @@ next table.
 =====================  ==========  =========  ===========  ========================================
 Channel                Width (um)  Min (um)   Need (um)    Logic
 =====================  ==========  =========  ===========  ========================================
-FFT channel            214.6       80         210.1        FFT, ingest, test access and BIST
-Channel A              201.8       200        63.1         Buffer half 0, quantizer reads
+FFT channel            214.6       80         209.5        FFT, ingest, test access and BIST
+Channel A              201.8       200        63.0         Buffer half 0, quantizer reads
 Back channel           43.0        40                      Spare cells
-Channel B              160.2       160        63.1         Buffer half 1, quantizer reads
-Allocator channel      483.0       80         522.3        Allocator, power accumulation
-Quantizer channel      105.0       80         389.4        Quantizer, packer
+Channel B              160.2       160        63.0         Buffer half 1, quantizer reads
+Allocator channel      483.0       80         521.7        Allocator, power accumulation
+Quantizer channel      105.0       80         389.7        Quantizer, packer
 Centre channel         80.0        80                      Upright links of the west column
 East upright channel   112.2       80                      Buffer, quantizer and BIST links
 East path              45.0                                East strip's own upright links

@@ -1,0 +1,121 @@
+.. ======================================================================
+.. signoff_15.rst
+.. A clean-checkout run of one commit through every stage (in progress)
+.. ======================================================================
+
+==========================================================
+signoff_15: clean-checkout run of one commit (in progress)
+==========================================================
+
+1. Purpose
+==========
+
+signoff_14 (``signoff_14.rst``) is the last full sign-off, but its
+stages came from three runs: synthesis to the detailed route from
+signoff_12's clean clone of a369baa, the timing ECO from signoff_13 and
+the spare-reach ECO to the end from a clone of 2d6133e. No ``make
+signoff`` from a clean checkout of one commit had run through every
+stage since signoff_10. signoff_15 is that run, of commit 5879b1a, whose
+flow sources (``flow/``, ``constraints/``, ``rtl/``, ``design.json``)
+are those of every later commit of this session.
+
+2. Run
+======
+
+A clone of 5879b1a, with ``build/`` a link to an empty folder, ran
+``make signoff SIGNOFF_ARGS=--record`` on cores 0 to 7 with eight
+threads from 03:40 UTC on 26 December 2026 (machine: 15 cores of an AMD
+EPYC, 47 GiB). The stages and their end times:
+
+.. code-block:: text
+
+   synth, scan, floorplan, pdn       03:41
+   place                             03:46
+   stitch, spares                    03:48
+   cts                               03:52
+   groute                            04:22
+   droute                            from 04:22 (see Section 4)
+
+3. Synthesis to global route: signoff_12's figures again
+=========================================================
+
+Every figure of the clock and route stages reads as signoff_12's clean
+run and signoff_10's (``signoff_12.rst``, Section 3):
+
+.. code-block:: text
+
+                            signoff_10   signoff_12   signoff_15
+   cts    wns_slow          -0.477       -0.477       -0.477
+   cts    hold_fast         +0.072       +0.072       +0.072
+   groute wns_slow          -0.005       -0.005       -0.005
+   groute hold_fast         +0.080       +0.080       +0.080
+
+The route stage's global route has no overflow on any layer (Metal2
+39.1%, Metal3 50.0%, Metal4 11.4%, Metal5 17.8% of their resources) and
+no congested gcell, with 6,186,916 um of global wire on its first route.
+The synthesized netlist has 55,449 cells with the 15 macros (55,434
+without them, as signoff_14's ``synth_cells``).
+
+The floorplan report gives 986,525.57 um² of cells after scan
+replacement and a core of 2,508.96 x 1,561.14 um in a die of
+2,518.56 x 1,576.26 um, at 52.82% starting utilization: the figures that
+``doc/floorplan.rst`` and the README now give. The README's earlier
+table (987,572 um², a die of 2,519.04 um) was made before synthesis's
+memory inference changed (review R39); signoff_14's die area in
+``signoff.csv`` (3.96991e+06 um²) is this outline's.
+
+For a later run to compare against, the md5 sums of this run's
+synthesis and scan netlists:
+
+.. code-block:: text
+
+   9f512dc3ce7acb6e945a02b9fa113131  synth.v
+   af103d63a5ab60eb21f9b02b5b4b1e0c  scan.v
+
+4. Detailed route
+=================
+
+The detailed route starts from a route stage whose figures are
+signoff_12's, but its violation counts after each iteration are not
+signoff_12's:
+
+.. code-block:: text
+
+   iteration     0       1       2      3      4     5     6     7     8     9    10    11
+   signoff_10    37,271  17,681  16,983 2,585  1,233 676   502   454   386
+   signoff_12    37,442  17,948  16,904 2,339  1,380 969   650   443   370
+   signoff_15    37,487  17,634  17,232 2,742  1,186 821   746   685   574   438   202   109
+
+A second detailed route of this run's route-stage database, on the same
+machine in a clone of the same commit with the same eight threads on
+cores 8 to 14 (05:26 to 07:16 UTC, stopped after iteration 8 to free
+the cores), gave the same count after each of its nine iterations:
+
+.. code-block:: text
+
+   probe         37,487  17,634  17,232 2,742  1,186 821   746   685   574
+
+The router thus repeats its result on one machine from one database,
+and the three runs' differences follow the machine that each ran on
+(the sessions run on machines that are replaced between them). Which
+property of the machine changes the route was not found.
+
+After iteration 11, 93 of the 109 violations lie in the junction of the
+east channel and channel A beside POWER_0's north-west corner (x 1650
+to 1750 um, y 700 to 800 um), 77 of them Metal2 shorts, the cluster
+that signoff_7 and signoff_10 had in the same place (review R45, R47).
+Iterations 0 to 11 took 7 to 27 minutes each (the probe ran beside
+iterations 3 to 11); signoff_10's took about a minute each from
+iteration 11 on.
+
+5. What was not run
+===================
+
+At the time of writing (07:20 UTC) the detailed route was in its
+twelfth iteration. The ECO passes, the spare-reach ECO, the final
+stage, GDS, fill, views and the sign-off of this run had not run, and a
+session ends before they could: the stages after the detailed route
+took about 4 h 45 min in signoff_12 to signoff_14. The stage databases
+that this run saves let ``make signoff`` go on from the last finished
+stage in a later session, on a build folder that survives. Until then
+signoff_14 stays the last full sign-off.
