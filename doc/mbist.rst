@@ -423,7 +423,10 @@ a read in flight, so every other region's register reads zero. The
 compare takes the register of the region that holds the macro under
 test, so a fault in another region's register is never charged to that
 macro. Only these five words, 208 bits in all, return to the compare
-logic.
+logic. The compare's part of this rule is proved: with the macro under
+test held, any value in any cycle on the other regions' words leaves every
+output of the compare logic unchanged (``make formal-region``, review
+R24).
 
 8.2 Resets
 ----------
