@@ -34,7 +34,8 @@ EPYC, 47 GiB). The stages and their end times:
    stitch, spares                    03:48
    cts                               03:52
    groute                            04:22
-   droute                            from 04:22 (see Section 4)
+   droute                            07:41 (with its extraction)
+   eco, first pass                   from 07:41 (see Section 5)
 
 3. Synthesis to global route: signoff_12's figures again
 =========================================================
@@ -106,16 +107,44 @@ to 1750 um, y 700 to 800 um), 77 of them Metal2 shorts, the cluster
 that signoff_7 and signoff_10 had in the same place (review R45, R47).
 Iterations 0 to 11 took 7 to 27 minutes each (the probe ran beside
 iterations 3 to 11); signoff_10's took about a minute each from
-iteration 11 on.
+iteration 11 on. From iteration 12 the counts fell quickly:
 
-5. What was not run
+.. code-block:: text
+
+   iteration     12  13  14  15  16  17  18  19  20
+   signoff_15    35  20  20  20  4   4   2   2   2
+
+The route ended at 07:40 UTC after iteration 20 (the log numbers 21
+iterations from 0; the comment in ``flow/droute.tcl`` that names
+iteration 19 as the last is one short), in 3 h 14 min of elapsed time
+and 9 h 54 min of processor time, with 5,048,286 um of wire and 507,305
+vias. Its two violations are signoff_12's: Metal4 shorts of
+``fft_bist_rdata_a[15]`` with VDD at (321.5 to 321.7, 159.9 to
+163.4) um, inside the top edge of FFT_D128. The flow's extraction
+(``droute_timing.txt``):
+
+.. code-block:: text
+
+                      signoff_12   signoff_15
+   wns_slow           -0.241       -0.187
+   tns_slow           -3.360       -2.253
+   hold_slow          +0.173       +0.163
+   hold_fast          -0.008       -0.009
+
+5. ECO
+======
+
+The first ECO pass started at 07:41 UTC on the detailed route's
+extraction.
+
+6. What was not run
 ===================
 
-At the time of writing (07:20 UTC) the detailed route was in its
-twelfth iteration. The ECO passes, the spare-reach ECO, the final
-stage, GDS, fill, views and the sign-off of this run had not run, and a
-session ends before they could: the stages after the detailed route
-took about 4 h 45 min in signoff_12 to signoff_14. The stage databases
-that this run saves let ``make signoff`` go on from the last finished
-stage in a later session, on a build folder that survives. Until then
-signoff_14 stays the last full sign-off.
+When this record was written the ECO passes were running. The
+spare-reach ECO, the final stage, GDS, fill, views and the sign-off of
+this run had not run, and the session ends before they could: the
+stages after the detailed route took about 4 h 45 min in signoff_12 to
+signoff_14. The stage databases that this run saves let ``make signoff``
+go on from the last finished stage in a later session, on a build
+folder that survives. Until then signoff_14 stays the last full
+sign-off.

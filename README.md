@@ -223,7 +223,14 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   386 after iteration 8 and 21 after iteration 19, 18 of them still in
   that junction, and a second cluster formed at the mouth of the 16.6 um
   band below POWER_0 (`runs/signoff_9.rst`, Sections 4 and 5). The route
-  now ends after iteration 19 and leaves the rest to the ECO passes (R47).
+  now ends after a set number of iterations and leaves the rest to the
+  ECO passes (R47). `flow/droute.tcl` says that this is iteration 19,
+  but signoff_15's log numbers its last iteration 20 (21 iterations from
+  0), so the script's comment is one short; it stays as it is, since a
+  change would make the stage run again. In signoff_15 the junction still
+  held 93 of 109 violations after iteration 11, and the route spent
+  3 h 14 min, of which iterations 8 to 11 took 20 to 27 minutes each
+  (`runs/signoff_15.rst`, Section 4).
 - The SRAM data inputs behind the buffer macros' write multiplexers
   meet a short data path (`u_buffer.half_din`) and the long BIST-select
   tree (`u_test.u_mbist.bist_active_reg`) in one multiplexer, so hold
