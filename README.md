@@ -293,10 +293,11 @@ two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
 survivor 91 but for idle SRAM buses (`make formal-next-macro`).
-From a clean checkout with an empty HOME it passed in about 43 minutes
-at commit 7fb0293 (26 December 2026, on seven of the machine's fifteen
-cores beside a clean-clone detailed route on the other eight), in about
-49 minutes at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
+From a clean checkout with an empty HOME it passed in about 42 minutes
+at commit 9f63cb8 (26 December 2026, on seven of the machine's fifteen
+cores beside signoff_15's detailed route and ECO on the other eight), in
+about 43 minutes at commit 7fb0293 (the same day, beside its detailed
+route), in about 49 minutes at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
 cores beside a clean-clone flow run on the other eight), in about 42
 minutes at commit 2d6133e (26 December 2026, on seven of the machine's fifteen
 cores beside signoff_14's spare-reach ECO, final stage and fill), in
