@@ -17,7 +17,7 @@ the spare-reach ECO to the end from a clone of 2d6133e. No ``make
 signoff`` from a clean checkout of one commit had run through every
 stage since signoff_10. signoff_15 is that run, of commit 5879b1a, whose
 flow sources (``flow/``, ``constraints/``, ``rtl/``, ``design.json``)
-are those of every later commit of this session.
+are unchanged in the later commits up to this record's.
 
 2. Run
 ======
@@ -35,7 +35,9 @@ EPYC, 47 GiB). The stages and their end times:
    cts                               03:52
    groute                            04:22
    droute                            07:41 (with its extraction)
-   eco, first pass                   from 07:41 (see Section 5)
+   eco, first pass                   08:29
+   eco, second pass                  08:40
+   eco, antenna pass                 from 08:40 (see Section 5)
 
 3. Synthesis to global route: signoff_12's figures again
 =========================================================
@@ -134,17 +136,52 @@ vias. Its two violations are signoff_12's: Metal4 shorts of
 5. ECO
 ======
 
-The first ECO pass started at 07:41 UTC on the detailed route's
-extraction.
+The ECO's three passes ran as in signoff_13 (``signoff_13.rst``), with
+the same kinds of edit:
+
+.. code-block:: text
+
+   ECO before slow: setup -0.187 ns, hold 0.163 ns
+   ECO before fast: setup 2.440 ns, hold -0.009 ns
+   ECO: 14 buffers, 6 setup buffers, 5 delay cells, 68 diodes, 112 nets to route again
+   ECO: fft_bist_rdata_a\[15\] has a detailed-routing violation and is routed again
+   ...
+   ECO: 1 buffers, 2 setup buffers, 0 delay cells, 10 diodes, 16 nets to route again
+   ...
+   ECO diode eco_diode_1 on net28292 for _85934_/B at (1265.76, 665.28)
+   ECO diode eco_diode_2 on u_ahb.snapshot_send_data\[5\] for _56273_/A0 at (2323.68, 68.04)
+
+- First pass (07:41 to 08:29 UTC): the four macro-input buffers, the
+  ten scan-input port buffers of review R48 (``scan_in[5]`` to
+  ``[9]`` and ``[11]`` to ``[15]``, as in signoff_12 and signoff_13),
+  six setup buffers (four in ``u_test.u_mbist.u_diag``), five delay
+  cells and 68 diodes. Its detailed route went from 1,928 violations
+  to 2 within seven iterations and to 1 at iteration 41, and ended with
+  that one after iteration 60 (48 iterations, as its log numbers
+  them): a Metal5 short of
+  ``fft_bist_rdata_a[15]`` with VDD at (267.2 to 267.4, 160.4 to
+  162.6) um, over FFT_D128's top edge. Extraction: setup -0.027 ns
+  (TNS -0.035) at the slow corner, hold +0.031 ns at the fast corner,
+  10 antenna nets in its report.
+- Second pass (08:29 to 08:40): one macro-input buffer, two setup
+  buffers, ten diodes, and the short's net routed again. Its detailed
+  route read 91, 16, 10 and 0 violations. Extraction: setup +0.038 ns,
+  hold +0.164 ns slow and +0.031 ns fast, no slew, capacitance or
+  fanout miss.
+- Antenna pass (from 08:40): two diodes on the nets of the second
+  pass's antenna report, two nets to route again.
+
+signoff_13's passes read +0.007 ns and one violation, then +0.007 ns
+and none (``signoff_13.rst``, Sections 4 and 5): the ECO reaches the
+same end from a detailed route that differs, on another machine.
 
 6. What was not run
 ===================
 
-When this record was written the ECO passes were running. The
-spare-reach ECO, the final stage, GDS, fill, views and the sign-off of
-this run had not run, and the session ends before they could: the
-stages after the detailed route took about 4 h 45 min in signoff_12 to
-signoff_14. The stage databases that this run saves let ``make signoff``
-go on from the last finished stage in a later session, on a build
-folder that survives. Until then signoff_14 stays the last full
-sign-off.
+When this record was written (08:50 UTC) the antenna pass was routing
+its two nets. The spare-reach ECO, the final stage, GDS, fill, views and
+the sign-off of this run had not run, and the session ends before they
+could: in signoff_14 they took about 2 h 15 min. The stage databases
+that this run saves let ``make signoff`` go on from the last finished
+stage in a later session, on a build folder that survives. Until then
+signoff_14 stays the last full sign-off.
