@@ -129,6 +129,8 @@ signoff_15                 groute            -0.005    -0.009    +0.080    0    
 signoff_15, droute         droute, iter. 20  -0.187    -2.253    -0.009                2          not recorded
 signoff_15, eco_1          eco, first pass   -0.027    -0.035    +0.031                1          not recorded
 signoff_15, eco_2          eco, second pass  +0.038    0.000     +0.031                0          not recorded
+signoff_15, eco            eco, antenna pass +0.038    0.000     +0.031                0          not recorded
+signoff_15, eco_spares     eco, spare reach  +0.038    0.000     +0.031                0          not recorded
 droute_probe (signoff_15)  droute, iter. 8                                             574        not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
@@ -205,7 +207,8 @@ rows.
 signoff_15 and droute_probe are described in ``signoff_15.rst``:
 signoff_15 is a clean-checkout run of one commit; its droute and ECO
 rows give the flow's extraction and the router's count after the last
-iteration, and droute_probe is a second
+iteration (the spare-reach row the final stage's extraction, as
+signoff_14's), and droute_probe is a second
 detailed route of its route-stage database on the same machine, stopped
 after iteration 8 with the same counts.
 

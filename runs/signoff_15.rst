@@ -37,7 +37,10 @@ EPYC, 47 GiB). The stages and their end times:
    droute                            07:41 (with its extraction)
    eco, first pass                   08:29
    eco, second pass                  08:40
-   eco, antenna pass                 from 08:40 (see Section 5)
+   eco, antenna pass                 08:51
+   eco_spares                        08:57
+   final, gds                        08:58
+   fill                              from 08:58 (see Section 7)
 
 3. Synthesis to global route: signoff_12's figures again
 =========================================================
@@ -168,20 +171,57 @@ the same kinds of edit:
   route read 91, 16, 10 and 0 violations. Extraction: setup +0.038 ns,
   hold +0.164 ns slow and +0.031 ns fast, no slew, capacitance or
   fanout miss.
-- Antenna pass (from 08:40): two diodes on the nets of the second
-  pass's antenna report, two nets to route again.
+- Antenna pass (08:40 to 08:51): two diodes on the nets of the second
+  pass's antenna report, two nets routed again (13 violations, then
+  none). Extraction as the second pass's.
 
 signoff_13's passes read +0.007 ns and one violation, then +0.007 ns
 and none (``signoff_13.rst``, Sections 4 and 5): the ECO reaches the
 same end from a detailed route that differs, on another machine.
 
-6. What was not run
+6. Spare-reach ECO and final stage
+==================================
+
+The spare-reach ECO (08:51 to 08:57) made signoff_14's one move again:
+
+.. code-block:: text
+
+   ECO spares: worst point (1390, 878) 150.4 um from a cluster with the grid slack, target 149.5 um
+   ECO spares: spare_060_mux2 moved 11.8 um from (1296.00, 990.36) to (1305.12, 982.80); worst 149.4 um with the grid slack
+   ECO spares: 1 members moved, 1 nets to route again
+
+and its route ended with no violation. The final stage (to 08:58)
+read setup +0.038 ns and hold +0.164 ns at the slow corner and hold
++0.031 ns at the fast corner on its extraction, and the GDS was
+streamed at 08:58. Its antenna check found one net over its ratio:
+
+.. code-block:: text
+
+   Net: net28292   Pin: _85934_/B (sg13g2_nand3b_1)
+     Layer: Metal3   Cumulative area ratio: 320.98   Required ratio: 200.00 (Cumulative area) (VIOLATED)
+
+This is the net to which the antenna pass gave ``eco_diode_1``, beside
+``_85934_`` at (1265.76, 665.28) um, and the ratio is the one that the
+second pass's report gave, so the diode did not help. In
+``final.def`` the gate's pin reaches the net's 260 um Metal3 trunk at
+y = 661.08 um by Metal2 and Metal3, but the diode's Metal2 and Metal3
+stub, at y = 663.18 um, joins the trunk only through a Metal4 jog at
+x = 1267.20 um. While Metal3 is etched the diode is therefore not on
+the net, and the gate carries the trunk alone. The ECO places a diode
+beside the pin and lets the router join it; nothing makes the router
+join it below the violating layer, and the pass does not check the
+result again before the final stage. signoff_13's antenna pass, on
+other routes, left no net over its ratio.
+
+7. What was not run
 ===================
 
-When this record was written (08:50 UTC) the antenna pass was routing
-its two nets. The spare-reach ECO, the final stage, GDS, fill, views and
-the sign-off of this run had not run, and the session ends before they
-could: in signoff_14 they took about 2 h 15 min. The stage databases
-that this run saves let ``make signoff`` go on from the last finished
-stage in a later session, on a build folder that survives. Until then
-signoff_14 stays the last full sign-off.
+When this record was written (09:15 UTC) the fill was running. The
+fill, views and sign-off of this run had not ended, and they end with
+the session; the fill and the sign-off took about 50 and 80 minutes in
+signoff_14. By the flow's own final antenna check above, the sign-off's
+antenna check would find net28292 over its ratio, a miss that the
+pending list does not hold. The stage databases that this run saves let
+``make signoff`` go on from the fill in a later session, on a build
+folder that survives. Until then signoff_14 stays the last full
+sign-off.

@@ -147,8 +147,21 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 - No `make signoff` from a clean checkout of one commit has run through
   every stage since signoff_10. signoff_15 (`runs/signoff_15.rst`), a
   clean checkout of 5879b1a, repeated signoff_12's figures through the
-  global route, and its detailed route had not ended when the session
-  did: the whole run takes longer than a session.
+  global route and ran to the GDS in 5 h 18 min (setup +0.038 ns and
+  hold +0.031 ns on the flow's extraction, no routing violation, spare
+  reach 149.4 um after the same one move as signoff_14); its fill,
+  views and sign-off had not ended when the session did.
+- On signoff_15's final database the flow's own antenna check finds one
+  net over its ratio: `net28292` at `_85934_/B`, 320.98 against 200 on
+  Metal3. The ECO's antenna pass put a diode beside the pin, but the
+  router joined the diode to the net's Metal3 trunk only through a
+  Metal4 jog, so the diode is not on the net while Metal3 is etched,
+  and the pass does not check its result again. signoff_13's and
+  signoff_14's routes left no such net; the sign-off of a layout like
+  signoff_15's would fail its antenna check. The ECO needs a second
+  antenna check after its route, with a diode that the router must join
+  below the violating layer or a jumper on the trunk; that is not in
+  the flow.
   The detailed router gives the same counts again on one machine from
   one database (a second route of signoff_15's database matched its
   first nine iterations), but signoff_10, signoff_12 and signoff_15,
