@@ -216,12 +216,12 @@ other routes, left no net over its ratio.
 7. What was not run
 ===================
 
-When this record was written (09:15 UTC) the fill was running. The
+When this record was written (09:02 UTC) the fill was running. The
 fill, views and sign-off of this run had not ended, and they end with
 the session; the fill and the sign-off took about 50 and 80 minutes in
 signoff_14. By the flow's own final antenna check above, the sign-off's
-antenna check would find net28292 over its ratio, a miss that the
-pending list does not hold. The stage databases that this run saves let
+antenna check is expected to find net28292 over its ratio (not run), a
+miss that the pending list does not hold. The stage databases that this run saves let
 ``make signoff`` go on from the fill in a later session, on a build
 folder that survives. Until then signoff_14 stays the last full
 sign-off.

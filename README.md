@@ -157,8 +157,8 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   router joined the diode to the net's Metal3 trunk only through a
   Metal4 jog, so the diode is not on the net while Metal3 is etched,
   and the pass does not check its result again. signoff_13's and
-  signoff_14's routes left no such net; the sign-off of a layout like
-  signoff_15's would fail its antenna check. The ECO needs a second
+  signoff_14's routes left no such net; the sign-off's antenna check,
+  not run on signoff_15, is expected to fail on it. The ECO needs a second
   antenna check after its route, with a diode that the router must join
   below the violating layer or a jumper on the trunk; that is not in
   the flow.
