@@ -213,6 +213,22 @@ join it below the violating layer, and the pass does not check the
 result again before the final stage. signoff_13's antenna pass, on
 other routes, left no net over its ratio.
 
+A probe (not in the flow) ran the antenna pass once more on a copy of
+the spare-reach ECO's database, with the final stage's parasitics, on
+cores 8 to 14 from 09:03 UTC: ``ECO_PASS=antenna ECO_FROM=eco_spares
+ECO_TO=eco_a2``. It put a second diode beside the same pin, at
+(1264.32, 669.06) um, and routed the net again (5, 1, 1 and 0
+violations, about 11 minutes). ``check_antennas`` on its database:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+An antenna pass that checks its own result and runs again while a net
+is over its ratio would therefore have cleared this run; the flow does
+not do this yet.
+
 7. What was not run
 ===================
 

@@ -158,10 +158,11 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
   Metal4 jog, so the diode is not on the net while Metal3 is etched,
   and the pass does not check its result again. signoff_13's and
   signoff_14's routes left no such net; the sign-off's antenna check,
-  not run on signoff_15, is expected to fail on it. The ECO needs a second
-  antenna check after its route, with a diode that the router must join
-  below the violating layer or a jumper on the trunk; that is not in
-  the flow.
+  not run on signoff_15, is expected to fail on it. A second antenna
+  pass, run by hand on a copy of that database, put another diode beside
+  the pin, and its route left no net over its ratio (probe in
+  `runs/signoff_15.rst`, Section 6). The ECO does not yet check its
+  antenna pass's result and run it again.
   The detailed router gives the same counts again on one machine from
   one database (a second route of signoff_15's database matched its
   first nine iterations), but signoff_10, signoff_12 and signoff_15,
