@@ -58,6 +58,7 @@ module tbaq
 
     logic rst_core_n;
     logic rst_tap_n;
+    logic rst_tap_core_n;
 
     tbaq_reset_sync u_rst_core (
         .clk       (clk),
@@ -71,6 +72,16 @@ module tbaq
         .rst_n     (trst_n),
         .test_mode (test_mode),
         .rst_out_n (rst_tap_n)
+    );
+
+    // The core reset seen in the tck domain: it clears the synchronized BIST
+    // flags as soon as the core reset clears the BIST results, so that the
+    // TAP never captures done with cleared results.
+    tbaq_reset_sync u_rst_tap_core (
+        .clk       (tck),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (rst_tap_core_n)
     );
 
     // Scan chains are stitched after placement
@@ -506,6 +517,7 @@ module tbaq
     tbaq_test u_test (
         .tck             (tck),
         .rst_tap_n       (rst_tap_n),
+        .rst_tap_core_n  (rst_tap_core_n),
         .tms             (tms),
         .tdi             (tdi),
         .tdo             (tdo),

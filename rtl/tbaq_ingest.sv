@@ -220,10 +220,13 @@ module tbaq_ingest (
     // Sample port
     // ------------------------------------------------------------------
 
+    // smp_ready is low from the flush command until the counts restart. The
+    // flush part is built from the next state, so that the cycle in which
+    // block_end moves the zero fill into the tail is covered as well.
     logic flushing_next;
 
-    assign flushing_next = (flush_pending_q && !flush_start) || cmd_flush || flush_start ||
-                           (flush_fill_q && !block_end) || (flush_tail_q && !fft_restart);
+    assign flushing_next = (flush_pending_q && !flush_start) || cmd_flush ||
+                           flush_fill_next || flush_tail_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -282,7 +285,9 @@ module tbaq_ingest (
             end else if (flush_start && (block_position_q != 12'd0)) begin
                 block_flushed_q <= 1'b1;
             end
-            if (block_end) begin
+            // An error that no block has taken when a flush restarts the
+            // counts is dropped.
+            if (block_end || fft_restart) begin
                 block_frame_err_q <= 1'b0;
             end else if (framing_event) begin
                 block_frame_err_q <= 1'b1;

@@ -7,6 +7,7 @@ module tbaq_test (
     // TAP
     input  logic         tck,
     input  logic         rst_tap_n,
+    input  logic         rst_tap_core_n,
     input  logic         tms,
     input  logic         tdi,
     output logic         tdo,
@@ -85,11 +86,19 @@ module tbaq_test (
         .q     (request_clk)
     );
 
+    // The flags are cleared by the TAP reset and, at once, by the core reset
+    // (rst_tap_core_n, the core reset synchronized into tck), which clears
+    // done and the results in the BIST: a capture then never sees done
+    // high while the results are cleared.
+    logic rst_flags_n;
+
+    assign rst_flags_n = rst_tap_n && rst_tap_core_n;
+
     tbaq_sync #(
         .WIDTH (3)
     ) u_sync_flags (
         .clk   (tck),
-        .rst_n (rst_tap_n),
+        .rst_n (rst_flags_n),
         .d     ({done_clk, bist_active, acknowledge_clk}),
         .q     (flags_tck)
     );

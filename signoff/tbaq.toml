@@ -80,9 +80,9 @@ reason = "the slave treats NONSEQ and SEQ alike, so only htrans[1] decides a tra
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_rst_core.stage1_reg", "u_rst_core.stage2_reg"]
+to     = ["u_rst_core.stage1_reg", "u_rst_core.stage2_reg", "u_rst_tap_core.stage1_reg", "u_rst_tap_core.stage2_reg"]
 modes  = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through the clk reset synchronizer"
+reason = "core reset, asserted asynchronously and released through the clk reset synchronizer, and through a tck reset synchronizer that clears the TAP's synchronized BIST flags"
 
 [[crossing]]
 scheme = "reset"
