@@ -16,7 +16,8 @@ of its clock, ``irq`` included, except ``hrdata``, which is a multiplexer
 of registers selected by a registered address. On both valid/ready ports
 a transfer takes place in a cycle in which valid and ready are both
 high, and an offered word (``code_data`` with ``code_last``) stays
-unchanged until it is taken.
+unchanged until it is taken, unless ``rst_n`` or a BIST run clears the
+data path. The sample source may withdraw or change an offered sample.
 
 ================  =====  =====  ======  ====================================================
 Port              Dir    Width  Clock   Function
@@ -104,8 +105,11 @@ after the release of either reset, and the copy then carries the
 fabric-side registers as they stand, reset values included. Until a copy
 arrives the core stays disabled (STATUS[1:0] = 0). After ``rst_n`` alone
 the core applies the reset values of budget and line length until then,
-and after ``hresetn`` alone it keeps its earlier budget and line length,
-which are read back as such.
+and after ``hresetn`` alone it keeps its earlier budget and line length
+until then. Until the first snapshot after the release of ``hresetn``, at
+most 150 ns, the registers that follow the core (CONTROL[0], BUDGET,
+LINE_LENGTH, STATUS bits 0 to 3 and 5, BLOCK_COUNT, WATER_LEVEL and
+BITS_USED) read their reset values.
 
 The settings come back to the fabric side with every status snapshot
 (Section 2.3), so a read that closely follows a write can still return
@@ -119,7 +123,8 @@ Flush and clear are commands. A write with CONTROL[1] = 1 sends one flush
 to the core with the next copy. Flushes written while a copy is in
 flight are merged into one, which the core treats like a flush that
 joins one in progress (specification, Section 2.3). A flush written while
-the core is in reset is discarded. A write with CONTROL[2] = 1 clears
+the core is in reset, or within 100 ns after ``rst_n`` rises, is
+discarded. A write with CONTROL[2] = 1 clears
 STATUS[4] at once in the fabric domain. The three bits of one CONTROL
 write act together, so a write of 0x7 enables, flushes and clears.
 
@@ -158,8 +163,8 @@ done. Each is a one-cycle pulse in the core, and pulses may come in
 consecutive cycles. The core holds every event until a snapshot carries
 it, so none is lost, and several events of one kind between two
 snapshots set their bit once. An event sets its IRQ_STATUS bit, and a
-framing error also sets STATUS[4], 70 to 240 ns after the core raised
-it.
+framing error also sets STATUS[4] in the same ``hclk`` cycle, 70 to
+240 ns after the core raised it.
 
 Requests that meet on one register have the outcomes below.
 
@@ -233,12 +238,14 @@ While ``hresetn`` is asserted the core keeps running with its applied
 budget and line length, holds ``cfg_enable`` low, and continues to count
 blocks in BLOCK_COUNT. Events raised while the core sees ``hresetn``
 asserted are discarded, as are those in a snapshot that the reset
-aborted. After the release the copy carries the reset values, so the
+aborted and those that the core still holds, so that no event raised
+before the core sees the release, up to 50 ns after it, reaches
+IRQ_STATUS. After the release the copy carries the reset values, so the
 core stays disabled until CONTROL[0] is written.
 
 After ``rst_n`` is released, ``smp_ready`` can rise once the release has
 passed its two-flop synchronizer and the core has a configuration copy,
-about 200 ns after the release at most when the fabric side is out of
+at most 230 ns after the release when the fabric side is out of
 reset. An AHB transfer may start in the first ``hclk`` cycle after
 ``hresetn`` rises. A TAP access may start after ``trst_n`` has been high
 for two ``tck`` cycles, with TMS high while it rises as 1149.1 requires.

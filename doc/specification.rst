@@ -60,8 +60,9 @@ full-scale white noise keeps its input level.
 
 ``smp_ready`` is driven from a register. It is low while the block is
 disabled, while the core is in reset or has no configuration copy,
-while the memory BIST runs, during zero fill and flush, and while the
-buffer interlock (Section 5.3) holds the pipeline.
+while the memory BIST runs, during zero fill and flush, for one cycle
+after an early line start, and while the buffer interlock (Section 5.3)
+holds the pipeline.
 
 2.2 Lines
 ---------
@@ -73,7 +74,11 @@ and never splits a line. The line closes after that many samples.
 
 - When a line closes and the current segment is not complete, the rest
   of the segment is zero-filled at once, one pipeline advance a cycle,
-  before the next sample is accepted.
+  before the next sample enters the pipeline. The input stage holds up
+  to two accepted samples, so the sample after the one that closes or
+  ends a line can be accepted before the fill. A held sample enters the
+  pipeline or is discarded after the fill, and raises its framing error
+  then.
 - A sample with ``smp_line_start`` high that arrives while a line is
   open ends the current line early. The current segment is zero-filled
   as above, the framing-error event is raised, and the sample then opens
@@ -96,9 +101,13 @@ that the flush's zero fill completes records the flush flag in its
 header. Every block records its number of real segments r (segments that
 hold at least one sample that entered the pipeline, 1 to 16). A flush on
 a block boundary starts no new block and flags none, and a flush while
-another is in progress joins it. Samples accepted before or in the same
-cycle as the flush command enter the pipeline ahead of the flush, and
-``smp_ready`` stays low from the command until the counts restart.
+another is in progress joins it. A flush written after the counts have
+restarted but before flush done is a new flush of the samples taken
+since, and one flush done, with the ``code_last`` of the last block
+outstanding when the later zero fill ended, ends both. Samples accepted
+before or in the same cycle as the flush command enter the pipeline
+ahead of the flush, and ``smp_ready`` stays low from the command until
+the counts restart.
 
 The flush-done event is raised with the ``code_last`` of the last block
 that was outstanding when the flush finished its zero fill. When no block
@@ -362,8 +371,9 @@ high the input is never stalled.
 9. Throughput
 =============
 
-With ``code_ready`` high, one complex sample is accepted every ``clk``
-cycle, sustained, at every budget. The bench's sustained workload
+With ``code_ready`` high and no zero fill or early line start, one
+complex sample is accepted every ``clk`` cycle, sustained, at every
+budget. The bench's sustained workload
 measures it over at least 20 blocks at 8 bits in every bin.
 
 10. Clocks, resets and modes
