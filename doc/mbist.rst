@@ -167,7 +167,7 @@ busy, done and the acknowledge each cross from ``clk`` to ``tck`` through
 a two-flop synchronizer. The core clears done and raises busy when it
 accepts a request, and at the end of the run it drops busy and raises
 done together. The result registers change only while a run is in
-progress. Capture-DR of MBIST_STATUS loads them only while the
+progress and at a core reset. Capture-DR of MBIST_STATUS loads them only while the
 synchronized done flag is high and no handshake is pending, and loads
 zeros otherwise, so a captured line map is never taken while it changes.
 
@@ -400,9 +400,11 @@ to, and are reported as such.
 
 ``bist_active`` rises in the ``clk`` cycle after the core accepts the
 request and stays high until the run has finished. While it is high,
-every SRAM wrapper takes its macro pins from the BIST bus, the datapath
-units are held clear and ``smp_ready`` is low. When it falls, the
-datapath starts again from its reset state. The contents of every tested
+every SRAM wrapper takes its macro pins from the BIST bus and the
+datapath units are held clear. ``smp_ready`` is low from the cycle after
+it rises to the cycle after it falls. When it falls, the datapath starts
+again from its reset state. The header's block index restarts at 0, and
+BLOCK_COUNT, WATER_LEVEL, BITS_USED and the applied settings are kept. The contents of every tested
 macro are undefined after a run.
 
 Only the macro under test, and only its port in use, has its enable
@@ -432,7 +434,12 @@ R24).
 ----------
 
 ``rst_core_n`` clears the BIST. A run in progress is abandoned,
-``bist_active`` falls and done reads 0. A request that reaches the core
+``bist_active`` falls and done reads 0. The fall of ``rst_n`` also clears
+the synchronized busy, done and acknowledge flags on the ``tck`` side at
+once, through a ``tck`` reset synchronizer of its own, so a capture of
+MBIST_STATUS at a core reset loads either the results whole or zeros.
+Only a fall of ``rst_n`` within the skew between the two reset trees
+of the capturing ``tck`` edge, well under 1 ns, can load part of each. A request that reaches the core
 while it is in reset or in the first cycles after the release is
 acknowledged and discarded, so a command in flight at a core reset never
 starts a run later.
