@@ -24,7 +24,8 @@
 #         (upstream_target); the miss is reported where none serves.
 #   all   from droute to eco: both, in one session and one detailed route.
 #   antenna  no repair of its own: the antenna diodes and the nets of the
-#         last violation report, which every pass handles, alone.
+#         last violation report, which every pass handles, alone, in
+#         rounds until no gate pin is over its ratio on its own routes.
 #
 # ECO_FROM and ECO_TO, when given, name the databases that a pass reads and
 # writes instead. The flow runs "all" twice, from droute to eco_1 and from
@@ -994,80 +995,6 @@ proc add_diodes {antenna_pins} {
     }
 }
 
-check_antennas -report_file $report_dir/${eco_from}_antenna.txt
-add_diodes [antenna_pins_in $report_dir/${eco_from}_antenna.txt]
-
-puts "ECO: $eco_count buffers, $setup_count setup buffers, $hold_count delay cells, $diode_count diodes, [dict size $touched_nets] nets to route again"
-worst_slacks "after, changed nets unextracted"
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------
-
-# Signal nets in the detailed router's remaining violations are routed
-# again too (groute_49's route left one Metal5 wire across a supply strap).
-# The report of a clean route lists no violation.
-set handle [open $report_dir/${eco_from}_drc.rpt]
-set drc_nets {}
-foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        continue
-    }
-    foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> net_name]} {
-            set net [db_net_named $net_name]
-            if {![$net isSpecial]} {
-                lappend drc_nets $net_name
-            }
-        }
-    }
-}
-close $handle
-foreach net_name [lsort -unique $drc_nets] {
-    puts "ECO: $net_name has a detailed-routing violation and is routed again"
-    dict set touched_nets $net_name 1
-}
-
-# Guides that the changed nets had before the pass. The detailed router
-# routes a net whose pins changed again as a whole, wires kept or not, and
-# it follows the guides that the incremental global route gives it, which
-# on this database detour: signoff_12's first pass routed
-# u_gather_buf_1.gathered[42]_reg/Q to 1.17 pF (runs/signoff_12.rst,
-# Section 4). On signoff_12's detailed route, the 74 diodes alone with
-# their nets' wires kept (eco_probe_1) routed to 266 violations after two
-# iterations and -1.926 ns; with each changed net's own guides given back
-# and a bridge to each new pin (eco_probe_2), to 163 and -0.244 ns against
-# -0.241 before (runs/signoff_13.rst, Section 2).
-set old_guides [dict create]
-dict for {net_name flag} $touched_nets {
-    set net [db_net_named $net_name]
-    set boxes {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    if {[llength $boxes] > 0} {
-        dict set old_guides $net_name $boxes
-    }
-}
-dict for {net_name flag} $touched_nets {
-    set net [db_net_named $net_name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-# The incremental router stopped with GRT-0232 on groute_53's route, whose
-# detailed wires fill gcells past the global router's adjusted capacity,
-# while three nets alone routed in seconds (runs/droute_3.rst). The changed
-# nets' guides may therefore overflow; the detailed router resolves them
-# against the real wires, and its violation report is the judge.
-global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $report_dir/${eco_to}_congestion.rpt
-
 # Gcell step of the routing grid, from the block's gcell grid
 proc gcell_step {} {
     set xs [[[ord::get_db_block] getGCellGrid] getGridX]
@@ -1144,6 +1071,91 @@ proc restore_guides {net_name boxes} {
     return [list $count $bridges]
 }
 
+# The antenna pass checks its own routes and repeats while a gate pin is
+# over its ratio, since the router may join a diode to its net only above
+# the violating layer (net28292 in signoff_15, whose diode reached the
+# Metal3 trunk through Metal4). The other passes route once.
+set antenna_rounds 4
+set antenna_round  1
+set antenna_report $report_dir/${eco_from}_antenna.txt
+set drc_report     $report_dir/${eco_from}_drc.rpt
+check_antennas -report_file $antenna_report
+
+while 1 {
+
+add_diodes [antenna_pins_in $antenna_report]
+
+puts "ECO: $eco_count buffers, $setup_count setup buffers, $hold_count delay cells, $diode_count diodes, [dict size $touched_nets] nets to route again"
+worst_slacks "after, changed nets unextracted"
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------
+
+# Signal nets in the detailed router's remaining violations are routed
+# again too (groute_49's route left one Metal5 wire across a supply strap).
+# The report of a clean route lists no violation.
+set handle [open $drc_report]
+set drc_nets {}
+foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> net_name]} {
+            set net [db_net_named $net_name]
+            if {![$net isSpecial]} {
+                lappend drc_nets $net_name
+            }
+        }
+    }
+}
+close $handle
+foreach net_name [lsort -unique $drc_nets] {
+    puts "ECO: $net_name has a detailed-routing violation and is routed again"
+    dict set touched_nets $net_name 1
+}
+
+# Guides that the changed nets had before the pass. The detailed router
+# routes a net whose pins changed again as a whole, wires kept or not, and
+# it follows the guides that the incremental global route gives it, which
+# on this database detour: signoff_12's first pass routed
+# u_gather_buf_1.gathered[42]_reg/Q to 1.17 pF (runs/signoff_12.rst,
+# Section 4). On signoff_12's detailed route, the 74 diodes alone with
+# their nets' wires kept (eco_probe_1) routed to 266 violations after two
+# iterations and -1.926 ns; with each changed net's own guides given back
+# and a bridge to each new pin (eco_probe_2), to 163 and -0.244 ns against
+# -0.241 before (runs/signoff_13.rst, Section 2).
+set old_guides [dict create]
+dict for {net_name flag} $touched_nets {
+    set net [db_net_named $net_name]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] > 0} {
+        dict set old_guides $net_name $boxes
+    }
+}
+dict for {net_name flag} $touched_nets {
+    set net [db_net_named $net_name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+# The incremental router stopped with GRT-0232 on groute_53's route, whose
+# detailed wires fill gcells past the global router's adjusted capacity,
+# while three nets alone routed in seconds (runs/droute_3.rst). The changed
+# nets' guides may therefore overflow; the detailed router resolves them
+# against the real wires, and its violation report is the judge.
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $report_dir/${eco_to}_congestion.rpt
+
 set added 0
 set bridged 0
 dict for {net_name boxes} $old_guides {
@@ -1158,6 +1170,26 @@ detailed_route \
     -output_drc           $report_dir/${eco_to}_drc.rpt \
     -droute_end_iter      $eco_droute_end_iter \
     -verbose              1
+
+if {$eco_pass ne "antenna"} {
+    break
+}
+set antenna_report $report_dir/${eco_to}_antenna_$antenna_round.txt
+set drc_report     $report_dir/${eco_to}_drc.rpt
+check_antennas -report_file $antenna_report
+set antenna_left [dict size [antenna_pins_in $antenna_report]]
+if {$antenna_left == 0} {
+    break
+}
+if {$antenna_round == $antenna_rounds} {
+    puts "ECO: $antenna_left gate pins over their antenna ratio after $antenna_round rounds"
+    break
+}
+puts "ECO antenna round [incr antenna_round]: $antenna_left gate pins over their antenna ratio"
+set touched_nets [dict create]
+global_route -start_incremental
+
+}
 
 save_stage $eco_to
 write_def $build_dir/$eco_to.def
