@@ -121,7 +121,8 @@ $(BUILD)/droute.odb: $(BUILD)/groute.odb $(STAMPS)/droute.md5
 # database, from the parasitics that the detailed routing stage extracted,
 # with one detailed route of the changed nets, in two passes: the second
 # repairs what the first pass's routes and new nets left. A third pass
-# puts antenna diodes on the second pass's routes (flow/eco.tcl)
+# puts antenna diodes on the second pass's routes, in rounds until its own
+# routes leave no gate over its ratio (flow/eco.tcl)
 $(BUILD)/eco.odb: $(BUILD)/droute.odb $(STAMPS)/eco.md5
 	$(call run,eco_1,env ECO_PASS=all ECO_FROM=droute ECO_TO=eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run,eco_2,env ECO_PASS=all ECO_FROM=eco_1 ECO_TO=eco_2 $(OPENROAD) flow/eco.tcl)
@@ -229,7 +230,7 @@ signoff: $(BUILD)/final.gds views
 	@status=0; \
 	signoff run signoff/tbaq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory fourstate-final || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
 	exit $$status

@@ -7,10 +7,10 @@
 BUILD  ?= build/flow
 CHECKS := build/checks
 
-.PHONY: fourstate scan-sim grt-probe
+.PHONY: fourstate fourstate-final scan-sim grt-probe
 
 # ======================================================================
-# Four-state reset simulation of the RTL
+# Four-state reset simulation of the RTL and of the final netlist
 # ======================================================================
 
 FOURSTATE_INPUTS := $(wildcard design.json rtl/*.sv) tests/fourstate/fourstate_tb.sv scripts/fourstate.sh
@@ -20,6 +20,16 @@ fourstate: $(CHECKS)/fourstate.pass
 $(CHECKS)/fourstate.pass: $(FOURSTATE_INPUTS)
 	@rm -f $@
 	FOURSTATE_DIR=$(CHECKS)/fourstate scripts/fourstate.sh
+	@touch $@
+
+# The same bench on the final netlist, which make signoff runs. An RTL
+# simulation resolves an unknown select to one branch, where the netlist
+# carries the unknown on.
+fourstate-final: $(CHECKS)/fourstate_final.pass
+
+$(CHECKS)/fourstate_final.pass: $(BUILD)/final.odb tests/fourstate/fourstate_tb.sv scripts/fourstate.sh
+	@rm -f $@
+	FOURSTATE_DIR=$(CHECKS)/fourstate_final scripts/fourstate.sh $(BUILD)/final.v
 	@touch $@
 
 # ======================================================================
