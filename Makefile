@@ -150,11 +150,41 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 	$(call run,fill,klayout -zz -r flow/fill.py -rd gds=$(BUILD_DIR)/unfilled.gds -rd filled=$(BUILD_DIR)/final.gds \
 		-rd areas=$(BUILD_DIR)/final_fill_areas.txt)
 
-# Hand-off views, one timing corner a session
-views: $(BUILD)/views/tbaq_slow.lib $(BUILD)/views/tbaq_typ.lib $(BUILD)/views/tbaq_fast.lib
+# Hand-off views. The abstract, checked to leave the keep-out open, and the
+# timing view of each mode and corner are each written in a session of
+# their own.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+FUNC_VIEWS   := $(VIEW_CORNERS:%=$(VIEWS)/tbaq_%.lib)
+SHIFT_VIEWS  := $(VIEW_CORNERS:%=$(VIEWS)/tbaq_shift_%.lib)
 
-$(BUILD)/views/tbaq_%.lib: $(BUILD)/final.gds flow/views.tcl $(SDC)
-	$(call run,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+views: $(VIEWS)/tbaq.lef $(FUNC_VIEWS) $(SHIFT_VIEWS) $(VIEWS)/tbaq_mbist.sdc $(VIEWS)/tbaq.spef $(VIEWS)/tbaq.gds
+
+$(VIEWS)/tbaq.lef: $(BUILD)/final.odb flow/views.tcl scripts/check_abstract.tcl
+	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
+	@env CHECK_DB=$(BUILD_DIR)/final.odb CHECK_LEF=$(abspath $@) $(OPENROAD) scripts/check_abstract.tcl > $(LOGS)/check_abstract.log 2>&1 \
+		|| (tail -12 $(LOGS)/check_abstract.log; rm -f $@; exit 1)
+
+# The functional views serve the BIST mode too, whose session writes only
+# its SDC. The slow sessions write each mode's SDC, and the functional one
+# the netlist. A corner's shift view waits for its functional view, since
+# both sessions write the same scaled copy of the SPEF.
+$(FUNC_VIEWS): $(VIEWS)/tbaq_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	$(call run,views_func_$*,env VIEW=func VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(SHIFT_VIEWS): $(VIEWS)/tbaq_shift_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC) | $(VIEWS)/tbaq_%.lib
+	$(call run,views_shift_$*,env VIEW=shift VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/tbaq_mbist.sdc: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	$(call run,views_mbist,env VIEW=mbist VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/tbaq.spef: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/final.spef $@
+
+$(VIEWS)/tbaq.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Layout picture of the placed block
 KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -191,11 +221,16 @@ $(BUILD)/reports/groute_congestion.png: $(BUILD)/reports/groute_congestion_first
 # Checks
 # ======================================================================
 
-# Floorplan and scan targets, before placement and on the placed database
+# Floorplan and scan targets, before placement and on the placed database,
+# and the keep-out in the placed database's abstract, written as the views
+# write the final one
 check-floorplan: $(BUILD)/place.odb
 	$(call run,check_pdn,env CHECK_DB=$(BUILD_DIR)/pdn.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call run,check_place,env CHECK_DB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl)
-	@grep -h "CHECK" $(LOGS)/check_pdn.log $(LOGS)/check_place.log
+	$(call run,place_abstract,env VIEW=abstract VIEW_DB=$(BUILD_DIR)/place.odb VIEW_DIR=$(BUILD_DIR)/place_views $(OPENROAD) flow/views.tcl)
+	$(call run,check_place_abstract,env CHECK_DB=$(BUILD_DIR)/place.odb CHECK_LEF=$(BUILD_DIR)/place_views/tbaq.lef \
+		$(OPENROAD) scripts/check_abstract.tcl)
+	@grep -h "CHECK" $(LOGS)/check_pdn.log $(LOGS)/check_place.log $(LOGS)/check_place_abstract.log
 
 # Chain count, balance, lockup latches and chain ends on the stitched database
 check-scan: $(BUILD)/stitch.odb
@@ -261,4 +296,5 @@ ci:
 	@$(MAKE) --no-print-directory check-scan
 	@$(MAKE) --no-print-directory scan-sim
 	@$(MAKE) --no-print-directory topmetal2-selftest
+	@$(MAKE) --no-print-directory abstract-selftest
 	@$(MAKE) --no-print-directory formal

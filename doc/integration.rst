@@ -11,12 +11,30 @@ Tickhill-TBAQ integration notes
 ============
 
 The formatter carries two instances of ``tbaq``, one for each
-polarization. The block is delivered as a hard macro with its GDS, LEF
-abstract, Liberty views at the slow, typical and fast corners, final
-netlist, SPEF and the SDC of each timing mode, with the spare-cell map
-(each cluster's name, centre and member count on the final layout,
-written by ``flow/eco_spares.tcl``) and the BIST results of the final
-netlist.
+polarization. The block is delivered as a hard macro with its views, the
+spare-cell map (each cluster's name, centre and member count on the final
+layout, written by ``flow/eco_spares.tcl``) and the BIST results of the
+final netlist. The next table lists the views, which ``make views``
+writes into ``build/flow/views/``.
+
+===========================  ======================================================
+File                         Contents
+===========================  ======================================================
+``tbaq.gds``                 Filled layout
+``tbaq.lef``                 Abstract with pins and obstructions (Section 5)
+``tbaq.v``                   Final netlist
+``tbaq.spef``                Extracted parasitics of the final layout
+``tbaq_CORNER.lib``          Timing view of the functional and BIST modes at CORNER
+                             (``slow``, ``typ`` or ``fast``)
+``tbaq_shift_CORNER.lib``    Timing view of scan shift at CORNER (Section 4)
+``tbaq_MODE.sdc``            Constraints of MODE (``func``, ``shift`` or ``mbist``)
+===========================  ======================================================
+
+Each timing view is written at its corner alone, from the final
+parasitics with the capacitance scaled as the sign-off scales it. The
+views carry no driving cell at the ports, because the chip counts its own
+drivers. The BIST mode has the functional constraints and uses the
+functional views.
 
 2. Clocks and resets
 ====================
@@ -59,6 +77,13 @@ can race on those paths. Pattern generation must therefore use one
 capture clock per pattern. ``test_mode`` must be held high through shift
 and capture, because it hands the reset synchronizers to scan.
 
+The chip times scan shift with the shift views and ``tbaq_shift.sdc``.
+The shift views give each ``scan_in`` port its setup and hold at the
+first flop of its chain. The block's shift constraints hold ``scan_en``
+and ``test_mode`` high, but the shift views leave both free, so that the
+chip can time ``scan_en`` into the scan flops and clock gates and
+``test_mode`` into the reset synchronizer bypass.
+
 5. Physical
 ===========
 
@@ -70,7 +95,9 @@ chip's, and the block draws nothing on it. Signals use Metal2 to Metal5.
 The north-east 160 x 160 um of the block is kept out for the chip's
 process and temperature monitor. It holds no cells, no wiring on Metal1
 to Metal5 and no fill below TopMetal1, and the LEF abstract leaves it
-open on those layers.
+open on those layers. The abstract obstructs Metal1 to TopMetal1 over the
+rest of the block. TopMetal1 is obstructed over the keep-out as well,
+since the grid's straps cross it.
 
 The block's static IR drop is held within 1.6% of the supply at its
 workload's power, measured from its own supply pins. The chip's drop

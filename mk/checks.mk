@@ -87,6 +87,25 @@ topmetal2-selftest:
 	else echo "topmetal2-selftest: the check did not find the case's TopMetal2 box"; exit 1; fi
 
 # ======================================================================
+# Keep-out in the LEF abstract
+# ======================================================================
+
+# The abstract check's run on a case where it must fail: the placed
+# database's abstract with every layer that the block uses drawn over the
+# whole die, the keep-out included
+.PHONY: abstract-selftest
+
+abstract-selftest: $(BUILD)/place.odb
+	@mkdir -p $(CHECKS)
+	CASE_DB=$(BUILD)/place.odb CASE_LEF=$(CHECKS)/abstract_case.lef openroad -no_init -exit tests/cases/abstract_case.tcl \
+		> $(CHECKS)/abstract_case.log 2>&1 || (tail -5 $(CHECKS)/abstract_case.log; exit 1)
+	@out=$$(CHECK_DB=$(BUILD)/place.odb CHECK_LEF=$(CHECKS)/abstract_case.lef openroad -no_init -exit scripts/check_abstract.tcl 2>&1); \
+	rc=$$?; echo "$$out" | grep "^FAIL\|CHECK"; \
+	if [ $$rc -ne 0 ] && echo "$$out" | grep -q "^FAIL  keepout_abstract"; then \
+		echo "abstract-selftest: the check fails on the case, as it must"; \
+	else echo "abstract-selftest: the check did not find the case's obstructions in the keep-out"; exit 1; fi
+
+# ======================================================================
 # Proofs on the BIST: the compare's region rule (review R24), and that the
 # mutant check's survivor 91 changes only the SRAM buses of idle ports
 # ======================================================================

@@ -85,7 +85,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_14, as signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_14.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_14) | `runs/signoff.csv` |
 | Outline | 1.6:1 at 53% starting utilization | 2,518.56 x 1,576.26 um die (1.598:1), 52.8% (signoff_15's floorplan report; signoff_12 to signoff_14 the same) | `doc/floorplan.rst` |
-| Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked | `scripts/check_floorplan.tcl` |
+| Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked; the LEF abstract written from the placed database leaves it open on Metal1 to Metal5 | `scripts/check_floorplan.tcl`, `scripts/check_abstract.tcl` |
 | Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_14's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_14.rst` |
 | Spare cells | every point within 150 um of a cluster | worst point 149.4 um, 0 of 156,102 grid points beyond, 159 clusters, on signoff_14's final database after the spare-reach ECO moved one member; 150.4 um before it (signoff_10, signoff_13), 148.4 um on signoff_4 with 162 clusters | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_14.rst` |
 | Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
@@ -278,7 +278,7 @@ RTL and changes only the netlist's register names and 0.7% of its cells. CI runs
 | `tests/fourstate/`, `tests/scan/`, `tests/formal/` | Benches of the four-state and scan shift simulations, and the harnesses of the BIST proofs |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | Tcl and Python scripts of each flow stage |
-| `scripts/` | The project's own checks: floorplan, spares, four-state reset, scan shift, global-router probe, BIST proofs |
+| `scripts/` | The project's own checks: floorplan, keep-out in the LEF abstract, spares, four-state reset, scan shift, global-router probe, BIST proofs |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, BIST, floorplan, integration notes, review table |
 | `runs/` | Run table and run records |
@@ -299,10 +299,12 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan stitching with the floorplan and scan
-checks, `signoff run --early` on the placed database, the four-state reset
+checks, the LEF abstract of the placed database with its keep-out check,
+`signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
-simulation, the TopMetal2 check's run on a case where it must fail, and
+simulation, the TopMetal2 and abstract checks' runs on cases where they
+must fail, and
 two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
@@ -330,7 +332,10 @@ is routed again inside the guides that it had before the pass), `make eco_spares
 spare-cluster members moved into decap room beside their cluster until
 every point of the core is within reach, and their tie nets routed
 again), `make final-spares-map` the picture of the hand-off spare-cell
-map, and `make signoff` rebuilds to the filled GDS,
+map, `make views` the hand-off views in `build/flow/views/` (GDS, LEF
+abstract, netlist, SPEF, the SDC of each mode, and Liberty views of the
+functional and shift modes at each corner, listed in the integration
+notes, Section 1), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset, spare
 cells, floorplan and no TopMetal2); `make signoff SIGNOFF_ARGS=--record`
