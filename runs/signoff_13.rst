@@ -163,8 +163,10 @@ and every other item of them passed (``report.json``):
 The slack, electrical and lvs items shown are for func; shift and mbist
 read the same or more. Every one of the 15 macros prints ``pass`` in
 the gatesim check's ``mbist`` runs on the final netlist (``MBIST macro
-FFT_D128 pass`` to ``MBIST macro BUF_7 pass``). The project's own checks
-on the final database, run by the same ``make signoff``:
+FFT_D128 pass`` to ``MBIST macro BUF_7 pass``). The project's own checks,
+run by the same ``make signoff``, read the final database, except the
+four-state simulation, which the signoff target called without a
+netlist, so that its line below is of the RTL:
 
 .. code-block:: text
 

@@ -124,8 +124,11 @@ against 5.05438e+06, ``signoff.csv``) and two more instances in LVS
 its ``mbist`` runs on the final netlist. The mutant check left survivor
 91 (Known misses in the README) and passed.
 
-The project's own checks on the final database, run by the same
-``make signoff``:
+The project's own checks, run by the same ``make signoff``. All but
+the four-state simulation read the final database. The Makefile's
+signoff target called the four-state simulation without a netlist, so
+its line below is of the RTL, not of the final netlist. The signoff
+target now runs it on the final netlist (``make fourstate-final``).
 
 .. code-block:: text
 
