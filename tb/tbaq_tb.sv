@@ -350,6 +350,7 @@ module tbaq_tb;
     int          blocks_seen      = 0;
     logic [31:0] block_header [4] = '{default: 32'd0};
     logic [31:0] last_header  [4] = '{default: 32'd0};
+    header_t     header_log [$];
     bit          frame_flag_seen  = 1'b0;
     bit          held_valid       = 1'b0;
     logic [32:0] held_word        = 33'd0;
@@ -406,6 +407,7 @@ module tbaq_tb;
         if (word[32]) begin
             blocks_seen++;
             last_header = block_header;
+            header_log.push_back({block_header[3], block_header[2], block_header[1], block_header[0]});
             if (block_header[3][6])
                 frame_flag_seen = 1'b1;
             word_in_block = 0;
@@ -1200,6 +1202,144 @@ module tbaq_tb;
         $display("case %s, code_ready %s, smp_valid gaps %0d, flush variants %0d", name, mode, gap_mode, flush_mix);
         power_on_reset();
         run_case(name);
+
+        // directed phases after the case
+        if (name == "flush")
+            flush_during_drain();
+        if (name == "framing")
+            framing_error_before_flush();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Directed flush phases
+    // ------------------------------------------------------------------
+
+    // Lines back to back, one sample a cycle while smp_ready allows
+    task automatic stream_lines(int lines, int length, bit line_starts = 1'b1);
+        clk_edge();
+        for (int n = 0; n < lines * length; n++) begin
+            smp_valid      <= 1'b1;
+            smp_line_start <= line_starts && (n % length == 0);
+            smp_i          <= 8'(random_word(STREAM_TEST));
+            smp_q          <= 8'(random_word(STREAM_TEST));
+            forever begin
+                clk_edge();
+                if (rst_n && smp_ready_seen)
+                    break;
+            end
+        end
+        smp_valid      <= 1'b0;
+        smp_line_start <= 1'b0;
+    endtask
+
+    task automatic expect_header(int block, int index, int segments, bit flushed, bit framing_error, string what);
+        header_t header;
+        if (block >= header_log.size()) begin
+            fail($sformatf("%s: only %0d blocks were sent", what, header_log.size()));
+            return;
+        end
+        header = header_log[block];
+        if (header[0][15:0] != 16'(index) || header[3][4:0] != 5'(segments) || header[3][5] != flushed || header[3][6] != framing_error)
+            fail($sformatf("%s: header words 0 and 3 are %08h and %08h, expected index %0d, r = %0d, flush flag %0d, framing error flag %0d",
+                           what, header[0], header[3], index, segments, flushed, framing_error));
+        checks++;
+    endtask
+
+    // The zero fill of segments 4 to 15 takes 3,072 advances. Segment 15's
+    // first zero goes in at fill advance 2,817 and its last coefficient leaves
+    // at least 255 + 255 advances later, so the counts restart no sooner than
+    // 3,327 cycles after the flush command reaches the core.
+    localparam longint DRAIN_MIN_CYCLES = 2817 + 255 + 255;
+
+    // A line start offered during a flush waits until the counts restart, and
+    // a second flush written after it is taken flushes the block it opens
+    task automatic flush_during_drain();
+        longint command_cycle;
+        longint taken_cycle;
+        int     cycles;
+        int     first;
+
+        $display("line start offered during a flush, then a second flush");
+        ready_mode   = READY_ALWAYS;
+        monitor_mode = MON_PROTOCOL;
+        set_budget(1000);
+        set_line_length(256);
+        set_enable(1'b1);
+        first = header_log.size();
+
+        // block 0 and segments 0 to 3 of block 1
+        stream_lines(20, 256);
+        repeat (20) clk_edge();
+
+        // first flush, then a held line start
+        // The line start is offered only once STATUS shows the flush, since a
+        // sample taken before the command reaches the core goes in ahead of it.
+        ahb_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+        command_cycle = clk_cycles;
+        ahb_wait_value(REG_STATUS, 32'h4, 32'h4, 200, "STATUS.flushing after a flush command");
+        offer_sample(1'b1, 20000, cycles);
+        taken_cycle = clk_cycles;
+        if (cycles < 0)
+            fail("a line start offered during a flush was not accepted within 20000 cycles");
+        else if (taken_cycle - command_cycle < DRAIN_MIN_CYCLES)
+            fail($sformatf("a sample was accepted %0d cycles after a flush command, before the flush's zero fill and drain (at least %0d advances) restarted the counts",
+                           taken_cycle - command_cycle, DRAIN_MIN_CYCLES));
+        $display("line start accepted %0d cycles after the flush command", taken_cycle - command_cycle);
+
+        // second flush 100 ns later
+        #100.0;
+        ahb_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+        ahb_wait_value(REG_STATUS, 32'h4, 32'h0, 4000, "STATUS.flushing after the second flush");
+        ahb_expect(REG_IRQ_STATUS, IRQ_FLUSH_DONE, IRQ_FLUSH_DONE, "IRQ_STATUS.flush_done after the second flush");
+        ahb_expect(REG_STATUS, 32'hC, 32'h0, "STATUS.flushing and STATUS.outstanding after the second flush's flush done");
+
+        // the two blocks of the first flush, the line start's block, and nothing later
+        repeat (6000) clk_edge();
+        if (header_log.size() != first + 3)
+            fail($sformatf("%0d blocks were sent for the two flushes, expected 3", header_log.size() - first));
+        expect_header(first, 0, 16, 1'b0, 1'b0, "block 0 before the first flush");
+        expect_header(first + 1, 1, 4, 1'b1, 1'b0, "block 1, ended by the first flush");
+        expect_header(first + 2, 0, 1, 1'b1, 1'b0, "the line start's block, ended by the second flush");
+        if (word_in_block != 0)
+            fail($sformatf("the output stream stopped at word %0d of a block", word_in_block));
+        ahb_write(REG_IRQ_STATUS, IRQ_FLUSH_DONE);
+        monitor_mode = MON_OFF;
+    endtask
+
+    // Framing errors raised on a block boundary and followed by a flush are
+    // charged to no block, since the flush starts none
+    task automatic framing_error_before_flush();
+        int first;
+
+        $display("framing errors on a block boundary, then a flush");
+        ready_mode   = READY_ALWAYS;
+        monitor_mode = MON_PROTOCOL;
+        set_budget(20000);
+        set_line_length(256);
+        set_enable(1'b1);
+        ahb_write(REG_IRQ_STATUS, IRQ_FRAMING_ERROR | IRQ_FLUSH_DONE);
+        first = header_log.size();
+
+        // one block, then three samples with no line open
+        stream_lines(16, 256);
+        stream_lines(1, 3, 1'b0);
+        ahb_wait_value(REG_IRQ_STATUS, IRQ_FRAMING_ERROR, IRQ_FRAMING_ERROR, 200, "IRQ_STATUS.framing_error after samples with no line open");
+
+        // flush on the block boundary
+        #2000.0;
+        ahb_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+        wait_flush_done();
+
+        // one more block, flushed on its boundary
+        stream_lines(16, 256);
+        ahb_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+        wait_flush_done();
+
+        if (header_log.size() != first + 2)
+            fail($sformatf("%0d blocks were sent, expected 2", header_log.size() - first));
+        expect_header(first, 0, 16, 1'b0, 1'b0, "the block before the framing errors");
+        expect_header(first + 1, 0, 16, 1'b0, 1'b0, "the first block after a flush that followed framing errors on a block boundary");
+        monitor_mode = MON_OFF;
     endtask
 
     // ------------------------------------------------------------------
@@ -2090,6 +2230,73 @@ module tbaq_tb;
         $display("short case after the BIST");
         repeat (100) clk_edge();
         run_case("short");
+
+        mbist_capture_at_core_reset();
+    endtask
+
+    // A capture of MBIST_STATUS as rst_n falls reads either the results of the
+    // run whole or done low with every bit zero, never done with cleared
+    // results. A fall after the capture edge (a negative lead) must leave the
+    // results whole.
+    task automatic mbist_capture_at_core_reset();
+        real          leads [9];
+        real          reset_time;
+        real          capture_time;
+        logic [323:0] captured;
+        logic [31:0]  results;
+        int           polls;
+        bit           unused;
+
+        $display("MBIST_STATUS captured as rst_n falls");
+        leads = '{1.0, 12.0, 24.0, 37.0, 49.0, 62.0, 81.0, 99.0, -5.0};
+
+        // done, MAP_1's pass bit and macro 6
+        results = {5'd0, 4'd0, 15'h0040, 4'd6, 4'b0010};
+
+        foreach (leads[n]) begin
+            // MAP_1 alone, polled until done
+            mbist_command(7'b1_0_0_0110);
+            tap_instruction(IR_MBIST_STATUS);
+            polls = 0;
+            forever begin
+                tap_data(32, '0, captured);
+                if (captured[1] && !captured[2])
+                    break;
+                polls++;
+                if (polls > 200) begin
+                    fail("the MAP_1 run does not finish");
+                    break;
+                end
+            end
+            if (captured[31:0] !== results)
+                fail($sformatf("MAP_1 run: MBIST_STATUS reads %08h, expected %08h", captured[31:0], results));
+
+            // rst_n falls the lead time before the rising edge that leaves Capture-DR, the third from here
+            tap_clock(1'b0, 1'b0, unused);
+            fork
+                begin
+                    #(150.0 - leads[n]);
+                    reset_time = $realtime;
+                    pulse_rst_n(200.0);
+                end
+                begin
+                    tap_to_shift(1'b0);
+                    capture_time = $realtime;
+                    tap_shift(32, '0, captured);
+                end
+            join
+            if (capture_time - reset_time < leads[n] - 0.01 || capture_time - reset_time > leads[n] + 0.01)
+                fail($sformatf("rst_n fell %0.1f ns before Capture-DR was left, not %0.1f ns", capture_time - reset_time, leads[n]));
+            if (leads[n] < 0.0 && captured[31:0] !== results)
+                fail($sformatf("MBIST_STATUS captured %0.1f ns before rst_n fell reads %08h, expected the run's results %08h",
+                               -leads[n], captured[31:0], results));
+            else if (captured[31:0] !== results && captured[31:0] !== 32'd0)
+                fail($sformatf("MBIST_STATUS captured %0.1f ns after rst_n fell reads %08h (done %0d, pass vector %04h, macro %0d), expected %08h or done low with all zeros",
+                               leads[n], captured[31:0], captured[1], captured[22:8], captured[7:4], results));
+            $display("rst_n %0.1f ns %0s the capture edge: MBIST_STATUS %08h", leads[n] < 0.0 ? -leads[n] : leads[n],
+                     leads[n] < 0.0 ? "after" : "before", captured[31:0]);
+            checks++;
+        end
     endtask
 
     // ------------------------------------------------------------------

@@ -75,6 +75,9 @@ package tbaq_tb_pkg;
     localparam int          BLOCK_LEN   = 4096;
     localparam int          HEADER_LEN  = 4;
 
+    // Header words of one block, word 0 in bits 31:0
+    typedef logic [3:0][31:0] header_t;
+
     // ------------------------------------------------------------------
     // TAP
     // ------------------------------------------------------------------
