@@ -62,7 +62,9 @@ full-scale white noise keeps its input level.
 disabled, while the core is in reset or has no configuration copy,
 while the memory BIST runs, during zero fill and flush, for one cycle
 after an early line start, and while the buffer interlock (Section 5.3)
-holds the pipeline.
+holds the pipeline with two accepted samples waiting in the input
+stage. Up to two samples are therefore accepted after the interlock
+starts to hold the pipeline.
 
 2.2 Lines
 ---------
