@@ -28,13 +28,11 @@ edge east of the FFT row.
 
 Every figure in this document comes from the flow's own report
 (``build/flow/reports/floorplan.txt``) and floorplan database for the RTL
-as committed on 23 December 2026. The outline and area figures of
-Section 2 are those of signoff_15's clean run of commit 5879b1a on
-26 December 2026 (``runs/signoff_15.rst``), whose synthesized netlist is
-signoff_12's; the earlier figures of signoff_10 (``runs/signoff_9.rst``),
-made before synthesis's memory inference changed (review R39), were
-987,572 um² of cells and a die 0.48 um wider. The macro positions are the
-same in both. The outline is derived again from the measured cell area
+of commit c3e6b01. The outline, area and channel figures are those of
+signoff_16's clean run of that commit on 26 December 2026
+(``runs/signoff_16.rst``). The RTL before it gave 986,526 um² of cells
+and a die 0.48 um narrower (signoff_15, ``runs/signoff_15.rst``), with
+the east strip's macros 0.48 um further west. The outline is derived again from the measured cell area
 at every run until RTL freeze, so the figures move with the RTL.
 
 2. Outline
@@ -55,10 +53,10 @@ Term                                        Area (um²)
 Macros, 5 two-port, 2 maps, 8 buffers       1,738,407
 Halos of 10 um                              260,334
 Keep-out, 160 x 160 um                      25,600
-Standard cells after scan replacement       986,526
+Standard cells after scan replacement       987,924
 Spare-cell allowance                        13,000
-Cells and spares divided by 0.53            1,885,897
-Core area                                   3,916,838
+Cells and spares divided by 0.53            1,888,537
+Core area                                   3,917,587
 ==========================================  ===============
 
 2.2 Dimensions
@@ -72,12 +70,12 @@ height to the 3.78 um row. The resulting dimensions are listed below.
 ======================  ==========  ==========
 Item                    Width (um)  Height (um)
 ======================  ==========  ==========
-Die                     2,518.56    1,576.26
-Core                    2,508.96    1,561.14
+Die                     2,519.04    1,576.26
+Core                    2,509.44    1,561.14
 ======================  ==========  ==========
 
 The die ratio is 1.598:1. The starting utilization of the free core is
-52.8% with the spare allowance (52.82% in the report).
+52.9% with the spare allowance (52.87% in the report).
 
 3. Macro arrangement
 ====================
@@ -102,10 +100,10 @@ u_buffer.buf_4.u_macro     BUF_4                    4.80      1,005.48  MX      
 u_buffer.buf_5.u_macro     BUF_5                    869.28    1,005.48  MX      Channel B
 u_buffer.buf_6.u_macro     BUF_6                    4.80      1,357.02  R0      Channel B
 u_buffer.buf_7.u_macro     BUF_7                    869.28    1,357.02  R0      Channel B
-u_power.power_0.u_macro    POWER_0                  1,765.92  585.90    MX      Allocator channel
-u_power.power_1.u_macro    POWER_1                  1,765.92  1,205.82  R0      Allocator channel
-u_alloc.map_0.u_macro      MAP_0                    1,765.92  1,447.74  R0      Quantizer channel
-u_alloc.map_1.u_macro      MAP_1                    2,022.72  1,447.74  R0      Quantizer channel
+u_power.power_0.u_macro    POWER_0                  1,766.40  585.90    MX      Allocator channel
+u_power.power_1.u_macro    POWER_1                  1,766.40  1,205.82  R0      Allocator channel
+u_alloc.map_0.u_macro      MAP_0                    1,766.40  1,447.74  R0      Quantizer channel
+u_alloc.map_1.u_macro      MAP_1                    2,023.20  1,447.74  R0      Quantizer channel
 =========================  =======================  ========  ========  ======  ======================
 
 The FFT row and buffer row 4 stand a halo and two rows (17.56 um) from the
@@ -146,20 +144,20 @@ next table.
 =====================  ==========  =========  ===========  ========================================
 Channel                Width (um)  Min (um)   Need (um)    Logic
 =====================  ==========  =========  ===========  ========================================
-FFT channel            214.6       80         209.5        FFT, ingest, test access and BIST
+FFT channel            214.6       80         210.0        FFT, ingest, test access and BIST
 Channel A              201.8       200        63.0         Buffer half 0, quantizer reads
 Back channel           43.0        40                      Spare cells
 Channel B              160.2       160        63.0         Buffer half 1, quantizer reads
-Allocator channel      483.0       80         521.7        Allocator, power accumulation
-Quantizer channel      105.0       80         389.7        Quantizer, packer
+Allocator channel      483.0       80         521.6        Allocator, power accumulation
+Quantizer channel      105.0       80         393.2        Quantizer, packer
 Centre channel         80.0        80                      Upright links of the west column
-East upright channel   112.2       80                      Buffer, quantizer and BIST links
+East upright channel   112.6       80                      Buffer, quantizer and BIST links
 East path              45.0                                East strip's own upright links
 =====================  ==========  =========  ===========  ========================================
 
-The FFT channel's need is taken at 0.60. The quantizer channel is 284 um
+The FFT channel's need is taken at 0.60. The quantizer channel is 288 um
 short of the need of the quantizer and packer at 53%, and the allocator
-channel 55 um short of its own. The placer
+channel 39 um short of its own. The placer
 spreads their remaining cells into the east channel and the east ends of
 channels A and B.
 

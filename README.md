@@ -84,7 +84,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Routing | no overflow, no DRC | no congested gcell in the route stage; 2 detailed-route violations, and none after the second of the three ECO passes; the spare-reach ECO's route of one tie net ended with none; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,551 signal nets (signoff_14, as signoff_13). Earlier: 9 Metal5 shorts with the SRAM grid's straps after the ECO (signoff_10, R38) | `runs/signoff_13.rst`, `runs/signoff_14.rst` |
 | Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_14, as signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_14.rst` |
 | Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_14) | `runs/signoff.csv` |
-| Outline | 1.6:1 at 53% starting utilization | 2,518.56 x 1,576.26 um die (1.598:1), 52.8% (signoff_15's floorplan report; signoff_12 to signoff_14 the same) | `doc/floorplan.rst` |
+| Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die (1.598:1), 52.9% (signoff_16's floorplan report; 2,518.56 um wide in signoff_12 to signoff_15, before the RTL repairs of c3e6b01) | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked; the LEF abstract written from the placed database leaves it open on Metal1 to Metal5 | `scripts/check_floorplan.tcl`, `scripts/check_abstract.tcl` |
 | Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_14's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_14.rst` |
 | Spare cells | every point within 150 um of a cluster | worst point 149.4 um, 0 of 156,102 grid points beyond, 159 clusters, on signoff_14's final database after the spare-reach ECO moved one member; 150.4 um before it (signoff_10, signoff_13), 148.4 um on signoff_4 with 162 clusters | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_14.rst` |
@@ -97,32 +97,34 @@ figures, with the run that produced each. Runs are described in `runs/`.
 
 ## RTL freeze
 
-RTL freeze is declared at commit 465c3bc ("Gather BIST read data per
-region and register each buffer half's read word", 23 December 2026), the
-last commit that changed `rtl/`. The routes that followed called for no
-RTL change: the setup and recovery misses of the trial run came from
-unbuffered long nets and the reset tree's buffers, which the flow now
-handles (review R32, R34). At freeze the flow's floorplan report gave
-987,572 um² of cells and a die of 2,519.04 x 1,576.26 um (clean-clone run
-of 24 December 2026). After synthesis's memory inference changed (R39),
-the same RTL gives the report below (`build/flow/reports/floorplan.txt`,
-signoff_15's clean-clone run of commit 5879b1a, 26 December 2026, whose
-synthesized netlist is signoff_12's):
+RTL freeze was declared at commit 465c3bc ("Gather BIST read data per
+region and register each buffer half's read word", 23 December 2026).
+After freeze, commit c3e6b01 changed `rtl/` for three repairs, each with
+a bench check that fails on the RTL before it and passes after it:
+`smp_ready` stays low in the cycle in which a flush's zero fill turns
+into its drain, a flush restart drops a framing error that no block has
+taken, and the core reset clears the TAP's synchronized BIST flags at
+once, so that a capture of MBIST_STATUS never reads done with cleared
+results. The flow's floorplan report of that RTL
+(`build/flow/reports/floorplan.txt`, signoff_16's clean-clone run of
+c3e6b01, 26 December 2026) is given in the next table.
 
 | Figure | Value |
 |---|---|
-| Standard-cell area after scan replacement | 986,526 um² |
+| Standard-cell area after scan replacement | 987,924 um² |
 | Spare-cell allowance | 13,000 um² |
 | Macros, halos of 10 um, keep-out | 1,738,407 + 260,334 + 25,600 um² |
-| Cells and spares divided by 0.53 | 1,885,897 um² |
-| Core | 2,508.96 x 1,561.14 um (3,916,838 um²) |
-| Die | 2,518.56 x 1,576.26 um, 1.598:1 |
-| Starting utilization of the free core | 52.82% |
+| Cells and spares divided by 0.53 | 1,888,537 um² |
+| Core | 2,509.44 x 1,561.14 um (3,917,587 um²) |
+| Die | 2,519.04 x 1,576.26 um, 1.598:1 |
+| Starting utilization of the free core | 52.87% |
 
 After freeze an RTL change needs a reason from a report, a review row or a
-failing test. The freeze holds: the later changes of `runs/droute_4.rst` are to the
-flow, among them synthesis's memory inference (R39), which keeps the
-RTL and changes only the netlist's register names and 0.7% of its cells. CI runs coverage among its sign-off groups (`make ci`).
+failing test, as the three repairs above had. The changes of
+`runs/droute_4.rst` are to the flow, among them synthesis's memory
+inference (R39), which keeps the RTL and changes only the netlist's
+register names and 0.7% of its cells. CI runs coverage among its
+sign-off groups (`make ci`).
 
 ## Known misses
 
