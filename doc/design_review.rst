@@ -724,6 +724,87 @@ named in Section 2.
      - Closed: one member moved (``spare_060_mux2``, 11.8 um), one tie
        net routed again with no violation, and the check reads 149.4 um
        on the final database with timing unchanged
+   * - R54
+     - A flush's zero fill completes block 1 with a line start offered.
+       In the cycle after the advance that ends the block, smp_ready is
+       high for one cycle and the sample is taken, then waits as the
+       first sample of a new block; a second flush that joins the first
+       never sends it, and STATUS reads 0xB after flush done.
+     - High
+     - The flush part of smp_ready's next value is built from the next
+       flush state (``flushing_next`` in ``rtl/tbaq_ingest.sv``, commit
+       c3e6b01), which covers the cycle in which the fill becomes the
+       drain.
+     - Bench run ``flush`` (``flush_during_drain``)
+     - Passes; fails on the RTL before c3e6b01
+   * - R55
+     - Three samples with no line open on a block boundary raise framing
+       errors charged to the next block, and a flush follows. The flush
+       starts no block, but the first block after it carries the framing
+       error flag.
+     - Medium
+     - The per-block framing error is cleared when a flush restarts the
+       counts as well as at each block end (commit c3e6b01).
+     - Bench run ``framing_stalls`` (``framing_error_before_flush``)
+     - Passes; fails on the RTL before c3e6b01
+   * - R56
+     - rst_n falls up to 100 ns before the tck edge that leaves
+       Capture-DR of MBIST_STATUS after a finished run. The BIST clears
+       done and the results at once, but the tck side still sees done
+       through its synchronizer, and the capture reads done with every
+       macro failed.
+     - High
+     - A tck reset synchronizer of rst_n (``u_rst_tap_core``) clears the
+       synchronized busy, done and acknowledge flags at once with the
+       TAP reset (commit c3e6b01), and a reset crossing entry lists it.
+     - Bench run ``mbist`` (``mbist_capture_at_core_reset``, nine
+       trials)
+     - Passes; fails on the RTL before c3e6b01
+   * - R57
+     - The LEF abstract, written with every occupied layer bloated over
+       the die and the keep-out's own obstructions in the database,
+       closes the monitor keep-out on Metal1 to Metal5.
+     - High
+     - The keep-out is cut out of the Metal1 to Metal5 obstructions
+       after writing, once the session has found no cell, pin, wire or
+       via in it (``flow/views.tcl``), and ``scripts/check_abstract.tcl``
+       reads the written LEF.
+     - ``make check-floorplan`` in CI on the placed database's abstract,
+       ``make abstract-selftest``, and the views of ``make signoff``
+     - Passes on the placed database; fails on an abstract written the
+       old way
+   * - R58
+     - The timing views and hand-off SDC carry only the functional mode,
+       so scan_in, scan_en and test_mode have no arcs for the chip's
+       shift timing.
+     - Medium
+     - A shift view at each corner, each mode and corner in a session of
+       its own, and the SDC of every mode in the hand-off
+       (``flow/views.tcl``, integration notes Section 1).
+     - ``make views``
+     - Arcs seen in views written from the clock-tree database; the
+       final views come with signoff_16
+   * - R59
+     - signoff_15's antenna pass put a diode beside ``_85934_/B``, but the
+       router joined it to the net's Metal3 trunk only through Metal4,
+       and the final check found the net at 320.98 against 200.
+     - High
+     - The antenna pass checks its own routes with check_antennas and
+       repeats, up to four rounds, while a gate pin is over its ratio
+       (``flow/eco.tcl``, commit 669b866).
+     - A second pass by hand on a copy of signoff_15's database
+       (``runs/signoff_15.rst``, Section 6), and signoff_16
+     - The probe cleared the net; signoff_16 runs the flow's loop
+   * - R60
+     - ``make signoff`` ran the four-state simulation on the RTL, which
+       resolves an unknown select to one branch, while its records
+       reported it on the final database.
+     - Medium
+     - ``make signoff`` runs it on the final netlist
+       (``make fourstate-final``); CI keeps the RTL run.
+     - signoff_16
+     - The bench runs on the clock-tree netlist of signoff_16 with no
+       unknown control output; the final netlist comes with signoff_16
 
 2. Status
 =========
