@@ -9,21 +9,28 @@ quantizer and packer send the codes on a 32-bit valid/ready port. Control
 is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
-**The block is not signed off: one item of the sign-off stays open,
-TM2.c** (TopMetal2 density, which only the chip can meet, review R13).
-signoff_14 (`runs/signoff_14.rst`) ran `make signoff
-SIGNOFF_ARGS=--record` to a filled GDS, the hand-off views and a full
-sign-off report in every mode, lock compared, against the present
-pending list, and its verdict reads SIGNOFF OPEN with TM2.c its one open
-item. Every other check passes on its final layout: setup +0.149 ns at
+**The block is not signed off.** The last full sign-off, signoff_14
+(`runs/signoff_14.rst`), read SIGNOFF OPEN with one open item, TM2.c
+(TopMetal2 density, which only the chip can meet, review R13), but its
+layout is of the RTL before commit c3e6b01 and its hand-off views of the
+earlier views script. signoff_16 (`runs/signoff_16.rst`) is the
+clean-checkout run of the repaired RTL and flow; at the time of this
+commit its detailed route was running. Until
+it has a full sign-off, the figures below are signoff_14's.
+
+signoff_14 ran `make signoff SIGNOFF_ARGS=--record` to a filled GDS, the
+hand-off views and a full sign-off report in every mode, lock compared,
+against the pending list of its day. Every check but TM2.c passed on its
+final layout: setup +0.149 ns at
 the slow corner in func and mbist, hold +0.046 ns at the fast corner, no
 pin over its slew, capacitance or fanout limit and every switching input
 port buffered (electrical), no net over its antenna ratio, a clean
 routing check and LVS, and bench on the final netlist with every
 macro's BIST, equiv, rtl, crossings, clocks, power, IR (VDD 14.3 mV,
 1.20%), coverage, mutants, structure and placement. The project's
-scan-shift, four-state, floorplan, spare-cell and TopMetal2 checks pass
-on the final database; the spare-cell reach reads 149.4 um against 150.
+scan-shift, floorplan, spare-cell and TopMetal2 checks passed on the
+final database, with a spare-cell reach of 149.4 um against 150; its
+four-state simulation ran on the RTL (R60).
 
 signoff_14's stages through the detailed route are signoff_12's clean
 run (`runs/signoff_12.rst`, Section 3: a clean clone of a369baa, whose
@@ -146,26 +153,28 @@ sign-off groups (`make ci`).
   the compare logic (`make formal-region`, review R24); the wiring of the
   five gather registers into the 208-bit bus in `rtl/tbaq.sv` is outside
   the proof and rests on the bench's BIST runs and the RTL as read.
-- No `make signoff` from a clean checkout of one commit has run through
-  every stage since signoff_10. signoff_15 (`runs/signoff_15.rst`), a
-  clean checkout of 5879b1a, repeated signoff_12's figures through the
-  global route and ran to the GDS in 5 h 18 min (setup +0.038 ns and
-  hold +0.031 ns on the flow's extraction, no routing violation, spare
-  reach 149.4 um after the same one move as signoff_14); its fill,
-  views and sign-off had not ended when the session did.
-- On signoff_15's final database the flow's own antenna check finds one
-  net over its ratio: `net28292` at `_85934_/B`, 320.98 against 200 on
-  Metal3. The ECO's antenna pass put a diode beside the pin, but the
-  router joined the diode to the net's Metal3 trunk only through a
-  Metal4 jog, so the diode is not on the net while Metal3 is etched,
-  and the pass does not check its result again. signoff_13's and
-  signoff_14's routes left no such net; the sign-off's antenna check,
-  not run on signoff_15, is expected to fail on it. A second antenna
-  pass, run by hand on a copy of that database, put another diode beside
-  the pin, and its route left no net over its ratio (probe in
-  `runs/signoff_15.rst`, Section 6). The ECO does not yet check its
-  antenna pass's result and run it again.
-  The detailed router gives the same counts again on one machine from
+- The ECO's antenna pass now checks its own routes and repeats while a
+  gate pin is over its ratio (R59). signoff_15's final database held one
+  such net (`net28292` at `_85934_/B`, 320.98 against 200 on Metal3),
+  whose diode the router had joined to the Metal3 trunk only through
+  Metal4; a second pass by hand on a copy cleared it
+  (`runs/signoff_15.rst`, Section 6).
+- The bench check of a line start offered during a flush (R54) bounds the
+  acceptance from below by the fill and drain of the case, 3,327 cycles
+  after the flush command, and the repaired RTL takes the sample 3,350
+  cycles after it. A sample taken in the last 23 cycles of the drain
+  would pass this bound; the check's STATUS and block checks would still
+  see it.
+- A capture of MBIST_STATUS can still load part of the results and part
+  of the zeros when `rst_n` falls within the skew between the core's and
+  the TAP's reset trees of the capturing `tck` edge (BIST document,
+  Section 8.2). The bench (R56) samples leads of 1 to 99 ns before the
+  edge and one of 5 ns after it, in RTL simulation, where both trees
+  have no delay.
+- The shift views leave `scan_en` and `test_mode` free so that they carry
+  arcs, while `tbaq_shift.sdc` holds both high by case analysis
+  (integration notes, Section 4).
+- The detailed router gives the same counts again on one machine from
   one database (a second route of signoff_15's database matched its
   first nine iterations), but signoff_10, signoff_12 and signoff_15,
   on different machines, each routed to other counts; what in the
@@ -311,9 +320,12 @@ two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
 survivor 91 but for idle SRAM buses (`make formal-next-macro`).
-From a clean checkout with an empty HOME it passed in about 42 minutes
-at commit 9f63cb8 (26 December 2026, on seven of the machine's fifteen
-cores beside signoff_15's detailed route and ECO on the other eight), in
+From a clean checkout with an empty HOME it passed in about 43 minutes
+at commit 407e360 (26 December 2026, on seven of the machine's fifteen
+cores beside signoff_16's detailed route on the other eight, 27 minutes
+of them in the mutant check), in about 42 minutes
+at commit 9f63cb8 (the same day, beside signoff_15's detailed route and
+ECO), in
 about 43 minutes at commit 7fb0293 (the same day, beside its detailed
 route), in about 49 minutes at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
 cores beside a clean-clone flow run on the other eight), in about 42
