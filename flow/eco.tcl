@@ -15,7 +15,8 @@
 #         breaks its own pin limit, driving those pins alone, and
 #         otherwise beside the driver, driving every load. An endpoint
 #         that misses setup at the slow corner gets a buffer after the
-#         slowest edge on its worst path.
+#         slowest edge on its worst path, and the misses left get their
+#         gates upsized.
 #   hold  from eco_slew to eco. Each endpoint that misses hold at either
 #         corner gets delay cells in front of it, one at a time, until it
 #         meets hold with margin; a cell that would leave less than the
@@ -800,6 +801,7 @@ proc setup_path_drivers {endpoint} {
 }
 
 set setup_count 0
+set size_count  0
 if {$eco_pass in {slew all}} {
 
 set buffered_nets [dict create]
@@ -862,6 +864,52 @@ foreach miss [setup_misses] {
     puts [format "ECO setup buffer %s (sg13g2_buf_8) on %s after %s (%.3f ns slew, %d loads) for %s at %s: setup %.3f ns before, %.3f ns unextracted after" \
         $buffer_name $net_name $name $slew [llength $loads] $endpoint $where $slack_now [worst_slack_at $endpoint max]]
 }
+
+# Setup misses without a slow edge are mended by the resizer's sizeup move
+# alone, registers excluded so that no clock net changes. A resized cell
+# that has grown takes spacer room like a new cell, and every net on a
+# resized cell is routed again. On signoff_16's detailed route, 18 resized
+# gates took the worst setup slack from -0.552 to +0.052 ns before
+# extraction, on the paths from u_diag.region_select that no buffer
+# served (a probe of repair_timing on a copy, runs/signoff_16.rst).
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [$inst getMaster]
+}
+set registers [all_registers]
+set_dont_touch $registers
+repair_timing -setup -sequence sizeup -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -setup_margin $eco_setup_margin
+unset_dont_touch $registers
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_masters $name]} {
+        error "ECO: the setup sizing made a cell, $name"
+    }
+    set old [dict get $old_masters $name]
+    if {$old eq [$inst getMaster]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set where "in place"
+    if {[[$inst getMaster] getWidth] > [$old getWidth] && [catch {place_in_spacers $inst $x $y} where]} {
+        $inst swapMaster $old
+        puts "ECO: no room for $name as [[$inst getMaster] getName] ($where), so it keeps its size"
+        continue
+    }
+    incr size_count
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            touch [$net getName]
+        }
+    }
+    puts "ECO size $name from [$old getName] to [[$inst getMaster] getName] $where"
+}
+worst_slacks "after sizing, changed nets unextracted"
 
 }
 
@@ -1085,7 +1133,7 @@ while 1 {
 
 add_diodes [antenna_pins_in $antenna_report]
 
-puts "ECO: $eco_count buffers, $setup_count setup buffers, $hold_count delay cells, $diode_count diodes, [dict size $touched_nets] nets to route again"
+puts "ECO: $eco_count buffers, $setup_count setup buffers, $size_count resized cells, $hold_count delay cells, $diode_count diodes, [dict size $touched_nets] nets to route again"
 worst_slacks "after, changed nets unextracted"
 global_connect
 check_placement -verbose
