@@ -882,22 +882,29 @@ repair_timing -setup -sequence sizeup -skip_pin_swap -skip_buffering -skip_gate_
     -skip_buffer_removal -setup_margin $eco_setup_margin
 unset_dont_touch $registers
 
+# Placing a grown cell destroys spacers, so the resized cells are listed
+# before any of them moves
+set resized {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $old_masters $name]} {
         error "ECO: the setup sizing made a cell, $name"
     }
-    set old [dict get $old_masters $name]
-    if {$old eq [$inst getMaster]} {
-        continue
+    if {[dict get $old_masters $name] ne [$inst getMaster]} {
+        lappend resized $inst
     }
+}
+foreach inst $resized {
+    set name [$inst getName]
+    set old [dict get $old_masters $name]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set where "in place"
-    if {[[$inst getMaster] getWidth] > [$old getWidth] && [catch {place_in_spacers $inst $x $y} where]} {
+    set grown [$inst getMaster]
+    if {[$grown getWidth] > [$old getWidth] && [catch {place_in_spacers $inst $x $y} where]} {
         $inst swapMaster $old
-        puts "ECO: no room for $name as [[$inst getMaster] getName] ($where), so it keeps its size"
+        puts "ECO: no room for $name as [$grown getName] ($where), so it keeps its size"
         continue
     }
     incr size_count
@@ -907,7 +914,7 @@ foreach inst [$block getInsts] {
             touch [$net getName]
         }
     }
-    puts "ECO size $name from [$old getName] to [[$inst getMaster] getName] $where"
+    puts "ECO size $name from [$old getName] to [$grown getName] $where"
 }
 worst_slacks "after sizing, changed nets unextracted"
 
