@@ -39,6 +39,8 @@ which changed after c3e6b01.
    stitch, spares                    16:46
    cts                               16:52
    groute                            17:14
+   droute                            19:33 (with its extraction)
+   eco, first pass                   from 20:06 (see Section 5)
 
 3. Synthesis to global route
 ============================
@@ -78,3 +80,107 @@ The md5 sums of this run's synthesis and scan netlists:
 
    1e0213f17442fede1663a5049d154dd2  synth.v
    095a6ec5d0520921258a10ebd701baa1  scan.v
+
+4. Detailed route
+=================
+
+The detailed route took 2 h 18 min of elapsed time (6 h 30 min of
+processor time), against signoff_15's 3 h 14 min, and ended with 9
+violations. Its counts after each pass:
+
+.. code-block:: text
+
+   pass          0       1       2      3      4     5     6     7     8     9    10    11
+   signoff_15    37,487  17,634  17,232 2,742  1,186 821   746   685   574   438   202   109
+   signoff_16    37,996  17,755  15,726 2,308  1,275 935   760   635   537   305   215   130
+
+   pass          12  13  14  15  16  17  18  19
+   signoff_16    70  47  47  46  46  136 10  9
+
+The log numbers the passes 0 to 18 and the last one "20th", twenty in
+all (signoff_15's had 21). After pass 11, 111 of the 130 violations lay
+in the junction of the east channel and channel A beside POWER_0's
+north-west corner (x 1,600 to 1,800 um, y 700 to 800 um), the cluster
+of signoff_7, signoff_10 and signoff_15. Of the last nine, six are
+Metal5 shorts among ``net30325``, ``net30403``, ``net36363`` and
+``clknet_8_120_0_clk_regs`` at y = 773 to 779 um (five at x = 1,602 to
+1,609 um in that junction, one at x = 1,339.8 um), two are Metal4
+shorts of ``_26063_`` with VSS at FFT_D128's top edge (x = 200.5 um),
+and one is a Metal2 short of ``_24054_`` with VSS beside POWER_0
+(x = 1,752.9 um). The route has 4,900,121 um of wire and 507,482 vias.
+
+The flow's extraction (``droute_timing.txt``):
+
+.. code-block:: text
+
+                      signoff_15   signoff_16
+   wns_slow           -0.187       -0.552
+   tns_slow           -2.253       -18.571
+   hold_slow          +0.163       +0.122
+   hold_fast          -0.009       +0.016
+
+The worst setup path runs from
+``u_test.u_mbist.u_diag.region_select[2]_reg`` to
+``u_test.u_mbist.u_diag.addr_stuck_3[2]_reg/D``. On it, ``_86784_``
+(``sg13g2_nand2_2``) drives 0.286 pF with a slew of 1.495 ns and takes
+2.324 ns, so the ECO's setup buffer after the slowest edge of each miss
+is the repair that applies. One macro pin breaks its slew limit
+(``u_buffer.buf_2.u_macro/A_BIST_DIN[0]``, 0.51 against 0.38 ns), and
+one driver its fanout limit (``fanout27748``, 9 against 8).
+
+5. ECO
+======
+
+5.1 Setup by sizing
+-------------------
+
+The first ECO pass started at 19:34 with ``flow/eco.tcl`` as of commit
+669b866. Its setup repair put a buffer after
+the slowest edge of five misses, but it reported 40 more, all in
+``u_test.u_mbist.u_diag`` (``addr_stuck_3``, ``addr_short_2``,
+``data_short``), as missing by 0.18 to 0.48 ns "with no stage over
+0.60 ns of slew left to buffer", and its first buffer moved its own
+endpoint only from -0.552 to -0.482 ns before extraction:
+
+.. code-block:: text
+
+   ECO setup buffer eco_1_setup_1 (sg13g2_buf_8) on _41674_ after _86784_/Y (1.495 ns slew, 1 loads) for u_test.u_mbist.u_diag.addr_stuck_3[2]_reg/D at (1024.32, 1220.94): setup -0.552 ns before, -0.482 ns unextracted after
+   ECO: u_test.u_mbist.u_diag.addr_stuck_3[1]_reg/D misses setup by -0.480 ns with no stage over 0.60 ns of slew left to buffer
+
+The paths start at ``u_diag.region_select[*]_reg``, whose leaf of the
+clock tree reads 3.418 ns of latency against 2.852 ns at the capturing
+``addr_stuck_3[2]_reg`` (0.33 ns after reconvergence pessimism), and
+run through eleven stages of mostly single-drive gates and fanout
+buffers (``fanout27687``, an ``sg13g2_buf_1`` with eight loads, takes
+0.516 ns). A probe on a copy of the detailed route's database, in a
+session of its own with its extraction read back, ran the resizer's
+``repair_timing -setup`` with the sizeup move alone:
+
+.. code-block:: text
+
+   before: -0.5519354018935299 hold fast 0.016336266135565564
+   final |       0 |      19 |        0 |      0 |     0 |    +0.0% |    0.052 |      -10.6 |        0.0 |      0 | ...
+   after: 0.05162892481891429 hold fast 0.016336266135565564
+   changed 18
+
+Its 18 resized cells were fanout and rebuffer cells and four gates
+(``_88064_``, ``_88199_``, ``_88335_``, ``_88353_``), one size up each
+but ``fanout27688`` (``buf_2`` to ``buf_8``). The resizer stopped with
+a segmentation fault in its pin-swap and sizing moves until the global
+router's incremental mode had been started, which the ECO does first.
+
+The first pass was stopped at 19:58, and the ECO now follows its setup
+buffers with that move (registers held, so that no clock net changes);
+a grown cell takes spacer room like a new cell, and each net on a
+resized cell is routed again (commit d61a383). Its first run stopped in
+seconds with ``ECO: the setup sizing made a cell`` and a garbled name,
+because the walk over the block's cells visited spacers that placing a
+grown cell had destroyed; the resized cells are now listed first
+(commit aa143a0). The pass then ran from 20:06:
+
+.. code-block:: text
+
+   ECO after sizing, changed nets unextracted slow: setup 0.051 ns, hold 0.122 ns
+   ECO: 15 buffers, 5 setup buffers, 17 resized cells, 3 delay cells, 61 diodes, 137 nets to route again
+   ECO after, changed nets unextracted slow: setup 0.051 ns, hold 0.157 ns
+   ECO after, changed nets unextracted fast: setup 2.535 ns, hold 0.030 ns
