@@ -25,10 +25,13 @@ leave the keep-out open in the LEF abstract (``flow/views.tcl``), and
 A clone of c3e6b01, with ``build/`` a link to an empty folder, ran
 ``make signoff SIGNOFF_ARGS=--record`` on cores 0 to 7 with eight
 threads from 16:38 UTC on 26 December 2026 (machine: 15 cores of an AMD
-EPYC, 47 GiB). The later commits were pulled into the clone while the
-detailed route ran, before any stage that reads the files that they
-change had started, so every stage ran on the sources of the last
-commit of the run. Synthesis reads only the RTL, ``flow/synth.tcl``,
+EPYC, 47 GiB). The later commits were pulled into the clone before any
+stage that reads the files that they change had started. The make was
+stopped in the ECO's first pass at 19:58 to take the ECO's setup sizing
+(Section 5), and ``make signoff SIGNOFF_ARGS=--record`` of the new
+commit started again at 19:58 and, after a fix, at 20:06; by their
+content stamps the stages up to the detailed route were up to date and
+did not run again. Synthesis reads only the RTL, ``flow/synth.tcl``,
 ``flow/settings.tcl`` and the file list of ``design.json``, none of
 which changed after c3e6b01.
 
