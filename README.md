@@ -320,10 +320,11 @@ two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
 survivor 91 but for idle SRAM buses (`make formal-next-macro`).
-From a clean checkout with an empty HOME it passed in about 43 minutes
-at commit 407e360 (26 December 2026, on seven of the machine's fifteen
-cores beside signoff_16's detailed route on the other eight, 27 minutes
-of them in the mutant check), in about 42 minutes
+From a clean checkout with an empty HOME it passed in about 55 minutes
+at commit aa143a0 (26 December 2026, on seven of the machine's fifteen
+cores beside signoff_16's ECO on the other eight), in about 43 minutes
+at commit 407e360 (the same day, beside signoff_16's detailed route, 27
+minutes of them in the mutant check), in about 42 minutes
 at commit 9f63cb8 (the same day, beside signoff_15's detailed route and
 ECO), in
 about 43 minutes at commit 7fb0293 (the same day, beside its detailed
