@@ -132,6 +132,9 @@ signoff_15, eco_2          eco, second pass  +0.038    0.000     +0.031         
 signoff_15, eco            eco, antenna pass +0.038    0.000     +0.031                0          not recorded
 signoff_15, eco_spares     eco, spare reach  +0.038    0.000     +0.031                0          not recorded
 droute_probe (signoff_15)  droute, iter. 8                                             574        not recorded
+signoff_16                 groute            -0.342    -1.166    +0.080    0                      not recorded
+signoff_16, droute         droute, pass 19   -0.552    -18.571   +0.016                9          not recorded
+sizing_probe (signoff_16)  droute, sized     +0.052              +0.016                           not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -211,6 +214,11 @@ iteration (the spare-reach row the final stage's extraction, as
 signoff_14's), and droute_probe is a second
 detailed route of its route-stage database on the same machine, stopped
 after iteration 8 with the same counts.
+signoff_16 and sizing_probe are described in ``signoff_16.rst``:
+signoff_16 is the clean-checkout run of the repaired RTL, and
+sizing_probe the resizer's sizeup move on a copy of its detailed route,
+timed before any routing (the resized cells' nets keep their
+extracted parasitics).
 
 2. Records
 ==========
