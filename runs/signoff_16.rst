@@ -43,7 +43,8 @@ which changed after c3e6b01.
    cts                               16:52
    groute                            17:14
    droute                            19:33 (with its extraction)
-   eco, first pass                   from 20:06 (see Section 5)
+   eco, first pass                   20:06 to 21:28 (see Section 5)
+   eco, second pass                  from 21:28
 
 3. Synthesis to global route
 ============================
@@ -187,3 +188,33 @@ grown cell had destroyed; the resized cells are now listed first
    ECO: 15 buffers, 5 setup buffers, 17 resized cells, 3 delay cells, 61 diodes, 137 nets to route again
    ECO after, changed nets unextracted slow: setup 0.051 ns, hold 0.157 ns
    ECO after, changed nets unextracted fast: setup 2.535 ns, hold 0.030 ns
+
+5.2 First pass
+--------------
+
+The first pass's detailed route took 1 h 15 min, most of it in its
+fifth to seventh iterations (10 to 14 minutes each, with the processor
+time close to the elapsed time), which rerouted the long wire-buffer nets
+of the detailed route's last Metal5 shorts (``net30325``, ``net30403``,
+``net36363``, 500 to 800 um across) in the junction beside POWER_0. Its
+counts:
+
+.. code-block:: text
+
+   1,851  289  195  65  56  56  20  18  18  7  7  2  2  1  1  1  0
+
+Extraction (``eco_1_timing.txt``):
+
+.. code-block:: text
+
+                      droute    eco_1
+   wns_slow           -0.552    +0.022
+   tns_slow           -18.571   0.000
+   hold_slow          +0.122    +0.158
+   hold_fast          +0.016    +0.030
+
+Four BIST inputs of BUF_2 (``A_BIST_DIN[0]``, ``[1]``, ``A_BIST_BM[0]``,
+``[1]``, 0.51 against 0.38 ns) and ``u_buffer.buf_0.u_macro/A_ADDR[5]``
+(0.68 against 0.60 ns) are still over their slew limits, and
+check_antennas finds 55 nets over their ratio, which the second and
+antenna passes take up.
