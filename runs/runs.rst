@@ -136,6 +136,7 @@ signoff_16                 groute            -0.342    -1.166    +0.080    0    
 signoff_16, droute         droute, pass 19   -0.552    -18.571   +0.016                9          not recorded
 sizing_probe (signoff_16)  droute, sized     +0.052              +0.016                           not recorded
 signoff_16, eco_1          eco, first pass   +0.022    0.000     +0.030                0          not recorded
+signoff_16, eco_2          eco, second pass  +0.067    0.000     +0.030                0          not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not

@@ -44,7 +44,8 @@ which changed after c3e6b01.
    groute                            17:14
    droute                            19:33 (with its extraction)
    eco, first pass                   20:06 to 21:28 (see Section 5)
-   eco, second pass                  from 21:28
+   eco, second pass                  21:28 to 21:51
+   eco, antenna pass                 from 21:51
 
 3. Synthesis to global route
 ============================
@@ -218,3 +219,13 @@ Four BIST inputs of BUF_2 (``A_BIST_DIN[0]``, ``[1]``, ``A_BIST_BM[0]``,
 (0.68 against 0.60 ns) are still over their slew limits, and
 check_antennas finds 55 nets over their ratio, which the second and
 antenna passes take up.
+
+5.3 Second pass
+---------------
+
+The second pass resized one more cell (``rebuffer36841``, ``buf_1`` to
+``buf_2``), added eight diodes and routed ten nets again (141, 29, 16,
+5, 5 and 0 violations). Its extraction reads setup +0.067 ns at the
+slow corner and hold +0.158 ns slow and +0.030 ns fast, with no slew,
+capacitance or fanout miss in its report and eight nets over their
+antenna ratio, which the antenna pass takes up.
