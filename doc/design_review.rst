@@ -805,6 +805,19 @@ named in Section 2.
      - signoff_16
      - The bench runs on the clock-tree netlist of signoff_16 with no
        unknown control output; the final netlist comes with signoff_16
+   * - R61
+     - signoff_16's detailed route read -0.552 ns (TNS -18.6 ns) on 74
+       endpoints of ``u_test.u_mbist.u_diag``, on paths from
+       ``region_select`` through single-drive gates and fanout buffers.
+       The ECO's setup buffer served one of them, since no other stage
+       was over 0.60 ns of slew.
+     - High
+     - The ECO follows its setup buffers with the resizer's sizeup move
+       alone (registers held), a grown cell taking spacer room like a
+       new cell (``flow/eco.tcl``, commits d61a383 and aa143a0).
+     - sizing_probe and signoff_16 (``runs/signoff_16.rst``, Section 5)
+     - 17 cells resized in the first pass, +0.022 ns after its
+       extraction and +0.067 ns after the second pass's
 
 2. Status
 =========
