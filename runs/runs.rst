@@ -137,6 +137,8 @@ signoff_16, droute         droute, pass 19   -0.552    -18.571   +0.016         
 sizing_probe (signoff_16)  droute, sized     +0.052              +0.016                           not recorded
 signoff_16, eco_1          eco, first pass   +0.022    0.000     +0.030                0          not recorded
 signoff_16, eco_2          eco, second pass  +0.067    0.000     +0.030                0          not recorded
+signoff_16, eco            eco, antenna pass +0.067    0.000     +0.030                0          not recorded
+signoff_16, final          final stage       +0.067    0.000     +0.030                0          not recorded
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not

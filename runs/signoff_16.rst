@@ -45,7 +45,10 @@ which changed after c3e6b01.
    droute                            19:33 (with its extraction)
    eco, first pass                   20:06 to 21:28 (see Section 5)
    eco, second pass                  21:28 to 21:51
-   eco, antenna pass                 from 21:51
+   eco, antenna pass                 21:51 to 22:10 (two rounds)
+   eco_spares                        22:10 to 22:18
+   final, gds                        22:20
+   fill                              from 22:20 (see Section 6)
 
 3. Synthesis to global route
 ============================
@@ -229,3 +232,61 @@ The second pass resized one more cell (``rebuffer36841``, ``buf_1`` to
 slow corner and hold +0.158 ns slow and +0.030 ns fast, with no slew,
 capacitance or fanout miss in its report and eight nets over their
 antenna ratio, which the antenna pass takes up.
+
+5.4 Antenna pass
+----------------
+
+The antenna pass checked its own routes and ran a second round, which
+the flow did not do before this run (review R59):
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 2 net violations.
+   ECO diode eco_diode_1 on rst_tap_core_n for _86312_/B at (1452.48, 589.68)
+   ECO diode eco_diode_2 on u_alloc.ring\[127\]\[2\] for _58281_/A_N at (2211.84, 548.10)
+   [INFO ANT-0002] Found 1 net violations.
+   ECO antenna round 2: 1 gate pins over their antenna ratio
+   ECO diode eco_diode_3 on u_alloc.ring\[127\]\[2\] for _58281_/A_N at (2219.52, 555.66)
+   [INFO ANT-0002] Found 0 net violations.
+   ECO extracted, scan enable free slow: setup 0.067 ns, hold 0.158 ns
+   ECO extracted, scan enable free fast: setup 2.535 ns, hold 0.030 ns
+
+As in signoff_15, the first diode beside ``_58281_/A_N`` left its net
+over the ratio, and the second round's diode cleared it. Each round's
+route ended with no violation (21, 5, 0, then 77 and 0).
+
+5.5 Spare reach and final stage
+-------------------------------
+
+The spare-reach ECO moved one member, as in signoff_14 and signoff_15
+but another one, and routed its nets with no violation:
+
+.. code-block:: text
+
+   ECO spares: worst point (1390, 878) 150.4 um from a cluster with the grid slack, target 149.5 um
+   ECO spares: spare_060_flop moved 14.0 um from (1304.64, 990.36) to (1312.80, 979.02); worst 149.2 um with the grid slack
+   ECO spares: 1 members moved, 2 nets to route again
+
+The final stage's extraction (``final_timing.txt``) reads setup
++0.067 ns at the slow corner and hold +0.158 ns slow and +0.030 ns fast,
+and its antenna check finds no net over its ratio
+(``[INFO ANT-0002] Found 0 net violations.``). The GDS was streamed at
+22:20 and the fill started.
+
+``signoff_16.png`` is the final layout (``flow/image.py`` on
+``final.def``).
+
+6. What was not run
+===================
+
+The session landed at 22:30 UTC, six hours after its start, while the
+fill ran, so the fill, the hand-off views, the full sign-off and the
+project's own checks on the final database (scan shift, four-state
+simulation of the final netlist, floorplan, spares, TopMetal2) of this
+run had not ended, or had not started, when this record was written.
+The figures of the flow's extraction above are not sign-off figures:
+in signoff_13 the sign-off read +0.149 ns of setup where the flow read
++0.007 ns on the same layout. The stage databases up to the ECO
+are saved in the run's build folder, and ``make signoff`` continues from
+the first stage whose inputs have changed, where that folder survives.
+signoff_14 stays the last full sign-off, of the RTL before c3e6b01.

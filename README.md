@@ -14,9 +14,14 @@ macros.
 (TopMetal2 density, which only the chip can meet, review R13), but its
 layout is of the RTL before commit c3e6b01 and its hand-off views of the
 earlier views script. signoff_16 (`runs/signoff_16.rst`) is the
-clean-checkout run of the repaired RTL and flow; at the time of this
-commit its detailed route was running. Until
-it has a full sign-off, the figures below are signoff_14's.
+clean-checkout run of the repaired RTL and flow. Its ECO, with a new
+setup repair by gate sizing (R61), took the flow's extracted setup from
+-0.552 ns after the detailed route to +0.067 ns, with hold +0.030 ns at
+the fast corner and no routing violation, and its final stage read the
+same with no net over its antenna ratio and a spare-cell reach of
+149.2 um. Its fill was running, and its hand-off views and full
+sign-off had not run, when this session landed. Until it has a full
+sign-off, the figures below are signoff_14's.
 
 signoff_14 ran `make signoff SIGNOFF_ARGS=--record` to a filled GDS, the
 hand-off views and a full sign-off report in every mode, lock compared,
@@ -56,6 +61,8 @@ the incremental global route's (R52): signoff_12's first pass, without
 it, detoured its diode nets to -6.044 ns and ten strap shorts, and
 signoff_13's first pass read +0.007 ns with one violation, which its
 second pass removed.
+
+![Final layout of signoff_16, the repaired RTL, after the ECO with its setup sizing, the spare-reach ECO and the final stage, before fill and sign-off (flow/image.py on its DEF)](runs/signoff_16.png)
 
 ![Final layout of signoff_14 after the timing and spare-reach ECOs and the final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_14.png)
 
@@ -135,6 +142,13 @@ sign-off groups (`make ci`).
 
 ## Known misses
 
+- signoff_16, the run of the repaired RTL, had not reached its sign-off
+  when this session landed (its fill was running). The full sign-off, the
+  hand-off views of the present views script and the four-state
+  simulation of the final netlist (`make fourstate-final`) have
+  therefore not run on a layout of the present RTL; `make signoff` runs
+  all three. CI's four-state simulation (`make fourstate`) is of the
+  RTL.
 - One mutant survives the bench: the BIST's next-macro condition stuck at 1
   in the logic of the macro register (survivor 91, `rtl/tbaq_mbist.sv`,
   as the mutant check of 26 December 2026 names it). It advances the
@@ -154,11 +168,13 @@ sign-off groups (`make ci`).
   five gather registers into the 208-bit bus in `rtl/tbaq.sv` is outside
   the proof and rests on the bench's BIST runs and the RTL as read.
 - The ECO's antenna pass now checks its own routes and repeats while a
-  gate pin is over its ratio (R59). signoff_15's final database held one
-  such net (`net28292` at `_85934_/B`, 320.98 against 200 on Metal3),
-  whose diode the router had joined to the Metal3 trunk only through
-  Metal4; a second pass by hand on a copy cleared it
-  (`runs/signoff_15.rst`, Section 6).
+  gate pin is over its ratio (R59), because the router can join a diode
+  to its net only above the violating layer. signoff_15's final database
+  held one such net (`net28292` at `_85934_/B`, 320.98 against 200 on
+  Metal3). In signoff_16 the first diode beside `_58281_/A_N` again left
+  its net over the ratio, and the pass's second round cleared it
+  (`runs/signoff_16.rst`, Section 5.4). Nothing makes the router join a
+  diode below the violating layer.
 - The bench check of a line start offered during a flush (R54) bounds the
   acceptance from below by the fill and drain of the case, 3,327 cycles
   after the flush command, and the repaired RTL takes the sample 3,350
@@ -341,9 +357,11 @@ with the machine's other cores beside a detailed route. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (port, fanout, slew, capacitance and setup buffers,
-hold delay cells and antenna diodes, in two passes of one detailed route
-each, then an antenna pass on the second pass's routes; each changed net
-is routed again inside the guides that it had before the pass), `make eco_spares` the spare-reach ECO (single
+gate sizing for the setup misses left, hold delay cells and antenna
+diodes, in two passes of one detailed route each, then an antenna pass
+on the second pass's routes that repeats while a gate is over its
+ratio; each changed net is routed again inside the guides that it had
+before the pass), `make eco_spares` the spare-reach ECO (single
 spare-cluster members moved into decap room beside their cluster until
 every point of the core is within reach, and their tie nets routed
 again), `make final-spares-map` the picture of the hand-off spare-cell
@@ -352,11 +370,13 @@ abstract, netlist, SPEF, the SDC of each mode, and Liberty views of the
 functional and shift modes at each corner, listed in the integration
 notes, Section 1), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
-own checks on the final database (scan shift, four-state reset, spare
-cells, floorplan and no TopMetal2); `make signoff SIGNOFF_ARGS=--record`
-also writes the run's figures to `runs/signoff.csv`, as the sign-off's
-record check asks after a change that moves them. `make fourstate` and `make scan-sim`
-run the four-state reset simulation and the scan shift simulation. Every
+own checks on the final database (scan shift, four-state reset of the
+final netlist, spare cells, floorplan and no TopMetal2); `make signoff
+SIGNOFF_ARGS=--record` also writes the run's figures to
+`runs/signoff.csv`, as the sign-off's record check asks after a change
+that moves them. `make fourstate` runs the four-state reset simulation
+of the RTL, `make fourstate-final` the same bench on the final netlist,
+and `make scan-sim` the scan shift simulation. Every
 stage runs with eight threads (`THREADS`), since the placer, the tree
 builder and the routers give the same result again only at the same
 count. Every result
