@@ -259,11 +259,14 @@ clean-flow:
 # Full sign-off from the filled GDS, then the project's own checks on the
 # final database. Every part runs, and the target fails if any part fails.
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record after a
-# change that moves its figures (runs/signoff.csv).
+# change that moves its figures (runs/signoff.csv). The sign-off runs four
+# checks at a time: with eight, its RTL check's reader (16 GB) was killed
+# for want of memory twice on this 47 GiB machine (signoff_16).
+SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.gds views
 	@status=0; \
-	signoff run signoff/tbaq.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tbaq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory fourstate-final || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
