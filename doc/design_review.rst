@@ -137,9 +137,9 @@ named in Section 2.
        halo and two rows behind every macro on the north or south core
        edge that is too tall for a cluster to reach across (R27).
      - ``scripts/check_spares.tcl`` on every placed database
-     - Passes on the final database of signoff_14: worst point
-       149.4 um from a cluster, 159 clusters, after the spare-reach ECO
-       moved one member (R53, ``runs/signoff_14.rst``). signoff_10's and
+     - Passes on the final database of signoff_16: worst point
+       149.2 um from a cluster, 158 clusters, after the spare-reach ECO
+       moved one member (R53, ``runs/signoff_16.rst``). signoff_10's and
        signoff_13's final databases missed by 0.4 um
    * - R12
      - A 40 um pin channel between two 784 um buffer macros was 89% full
@@ -159,8 +159,8 @@ named in Section 2.
      - Open: on the trial run signoff_1 TM2.c was not the only density
        item; with region fill on Metal2 and Metal3 (R36) the kit's density
        deck reports TM2.c alone on the same layout (fill_3,
-       ``runs/droute_3.rst``, Section 5); the full sign-off run on the
-       present flow is still to come
+       ``runs/droute_3.rst``, Section 5), and it is the one open item of
+       the full sign-off of signoff_16 (``runs/signoff_16.rst``, Section 7)
    * - R14
      - The 512x64 read path keeps about 0.9 ns at the slow corner, and
        about 900 macro inputs need 0.85 to 1.05 ns of hold.
@@ -720,10 +720,12 @@ named in Section 2.
        their tie nets again. The spare stage is unchanged: centring its
        members (149.8 um on signoff_12's stitched database,
        ``runs/signoff_12.rst``, Section 7) changes every later stage.
-     - signoff_14 (``runs/signoff_14.rst``)
-     - Closed: one member moved (``spare_060_mux2``, 11.8 um), one tie
-       net routed again with no violation, and the check reads 149.4 um
-       on the final database with timing unchanged
+     - signoff_14 and signoff_16 (``runs/signoff_14.rst``,
+       ``runs/signoff_16.rst``)
+     - Closed: one member moved in each (``spare_060_mux2``, 11.8 um;
+       ``spare_060_flop``, 14.0 um), its nets routed again with no
+       violation, and the check reads 149.4 um and 149.2 um on the final
+       databases
    * - R54
      - A flush's zero fill completes block 1 with a line start offered.
        In the cycle after the advance that ends the block, smp_ready is
@@ -771,8 +773,8 @@ named in Section 2.
        reads the written LEF.
      - ``make check-floorplan`` in CI on the placed database's abstract,
        ``make abstract-selftest``, and the views of ``make signoff``
-     - Passes on the placed database; fails on an abstract written the
-       old way
+     - Passes on the placed database and on signoff_16's final
+       abstract; fails on an abstract written the old way
    * - R58
      - The timing views and hand-off SDC carry only the functional mode,
        so scan_in, scan_en and test_mode have no arcs for the chip's
@@ -781,9 +783,9 @@ named in Section 2.
      - A shift view at each corner, each mode and corner in a session of
        its own, and the SDC of every mode in the hand-off
        (``flow/views.tcl``, integration notes Section 1).
-     - ``make views``
-     - Arcs seen in views written from the clock-tree database; the
-       final views come with signoff_16
+     - ``make views`` in signoff_16 (``runs/signoff_16.rst``, Section 6)
+     - Passes: the shift views give ``scan_in[0]`` setup and hold arcs,
+       the functional views none, and each mode's SDC is handed off
    * - R59
      - signoff_15's antenna pass put a diode beside ``_85934_/B``, but the
        router joined it to the net's Metal3 trunk only through Metal4,
@@ -794,7 +796,8 @@ named in Section 2.
        (``flow/eco.tcl``, commit 669b866).
      - A second pass by hand on a copy of signoff_15's database
        (``runs/signoff_15.rst``, Section 6), and signoff_16
-     - The probe cleared the net; signoff_16 runs the flow's loop
+     - Passes: in signoff_16 the second round's diode cleared
+       ``_58281_/A_N``, and the sign-off's antenna check finds no net
    * - R60
      - ``make signoff`` ran the four-state simulation on the RTL, which
        resolves an unknown select to one branch, while its records
@@ -803,8 +806,8 @@ named in Section 2.
      - ``make signoff`` runs it on the final netlist
        (``make fourstate-final``); CI keeps the RTL run.
      - signoff_16
-     - The bench runs on the clock-tree netlist of signoff_16 with no
-       unknown control output; the final netlist comes with signoff_16
+     - Passes on signoff_16's final netlist: 3,411 samples of 23 control
+       outputs, none unknown
    * - R61
      - signoff_16's detailed route read -0.552 ns (TNS -18.6 ns) on 74
        endpoints of ``u_test.u_mbist.u_diag``, on paths from
@@ -817,7 +820,8 @@ named in Section 2.
        new cell (``flow/eco.tcl``, commits d61a383 and aa143a0).
      - sizing_probe and signoff_16 (``runs/signoff_16.rst``, Section 5)
      - 17 cells resized in the first pass, +0.022 ns after its
-       extraction and +0.067 ns after the second pass's
+       extraction and +0.067 ns after the second pass's; +0.226 ns at
+       signoff_16's sign-off
 
 2. Status
 =========

@@ -275,8 +275,8 @@ spare-cell check found the worst point 148.9 um from a cluster (162
 clusters). On the present floorplan (review R45) the spare stage leaves
 a point 150.4 um from a cluster (signoff_12's spare stage, and the final
 databases of signoff_10 and signoff_13); the spare-reach ECO after the timing ECO
-moves one member, and signoff_14's final database reads 149.4 um with
-159 clusters (review R53, ``runs/signoff_14.rst``). On 22 December 2026
+moves one member, and signoff_16's final database reads 149.2 um with
+158 clusters (review R53, ``runs/signoff_16.rst``). On 22 December 2026
 both databases passed the check as it then stood. A copy of the grid database with
 BUF_3 turned to R180, FFT_D64 moved 15 um west and one cell moved into the
 keep-out failed with nine findings (orientation, two macro positions, a pin

@@ -139,6 +139,7 @@ signoff_16, eco_1          eco, first pass   +0.022    0.000     +0.030         
 signoff_16, eco_2          eco, second pass  +0.067    0.000     +0.030                0          not recorded
 signoff_16, eco            eco, antenna pass +0.067    0.000     +0.030                0          not recorded
 signoff_16, final          final stage       +0.067    0.000     +0.030                0          not recorded
+signoff_16, sign-off       sign-off          +0.226    0.000     +0.058    0           0          1,177,901
 =========================  ================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -219,8 +220,9 @@ signoff_14's), and droute_probe is a second
 detailed route of its route-stage database on the same machine, stopped
 after iteration 8 with the same counts.
 signoff_16 and sizing_probe are described in ``signoff_16.rst``:
-signoff_16 is the clean-checkout run of the repaired RTL, and
-sizing_probe the resizer's sizeup move on a copy of its detailed route,
+signoff_16 is the clean-checkout run of the repaired RTL, whose
+sign-off row gives the full sign-off's figures (SIGNOFF OPEN, TM2.c
+alone open), and sizing_probe the resizer's sizeup move on a copy of its detailed route,
 timed before any routing (the resized cells' nets keep their
 extracted parasitics).
 

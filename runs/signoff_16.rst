@@ -48,7 +48,10 @@ which changed after c3e6b01.
    eco, antenna pass                 21:51 to 22:10 (two rounds)
    eco_spares                        22:10 to 22:18
    final, gds                        22:20
-   fill                              from 22:20 (see Section 6)
+   fill                              from 22:20, stopped at 22:30
+   gds, fill (again)                 23:57 to 00:23 on 27 December
+   views                             00:23 to 00:27 (see Section 6)
+   sign-off                          00:27, 00:59 and 01:30 (Section 7)
 
 3. Synthesis to global route
 ============================
@@ -273,20 +276,134 @@ and its antenna check finds no net over its ratio
 (``[INFO ANT-0002] Found 0 net violations.``). The GDS was streamed at
 22:20 and the fill started.
 
+6. Fill and hand-off views
+==========================
+
+The session that ran the stages above landed at 22:30 UTC, while the
+fill ran, and its processes ended. The build folder stayed on the same
+machine, and the next session brought the clone to commit d5aaef5, whose
+changes from aa143a0 are records and documents, and ran ``make signoff
+SIGNOFF_ARGS=--record`` there again on cores 0 to 7 from 23:57. By their
+content stamps every stage up to the final stage was up to date; the GDS
+target, whose filled GDS had not been written, streamed the final DEF
+again and filled it, ending at 00:23. The fill (``flow/fill.py``, log
+``fill.log``) dropped 1,371 Metal2 and 364 Metal3 region-fill pieces at
+its rule checks and wrote:
+
+.. code-block:: text
+
+   Metal1        20345 fill shapes
+   Metal2        71686 fill shapes
+   Metal3        53134 fill shapes
+   Metal4       192207 fill shapes
+   Metal5       238964 fill shapes
+   TopMetal1     28629 fill shapes
+   Activ          3460 fill shapes
+   GatPoly        3565 fill shapes
+
+The views (``flow/views.tcl``, one session for each mode and corner)
+ran from 00:23 to 00:27. The abstract's session found no cell, pin,
+wire or via in the keep-out and cut it out of five obstruction
+rectangles, one on each of Metal1 to Metal5, and the check of the
+written LEF passed (``check_abstract.log``):
+
+.. code-block:: text
+
+   Keep-out cut out of 5 obstruction rectangles on Metal1, Metal2, Metal3, Metal4, Metal5
+   PASS  abstract_blocked       Metal5 obstructed at 39527 of 39527 points outside the keep-out
+   ABSTRACT CHECK PASSED on /work/tbaq-rel18/build/flow/views/tbaq.lef
+
+(the same line for Metal2 to Metal4, and the keep-out lines before
+them). ``tbaq_shift_slow.lib``, ``tbaq_shift_typ.lib`` and
+``tbaq_shift_fast.lib`` give ``scan_in[0]`` a ``hold_rising`` and a
+``setup_rising`` arc, where the functional views give it none. Each
+corner's view was written in a session with that corner alone: the
+clock-to-output of ``code_valid`` at the smallest load reads 3.397 ns in
+``tbaq_slow.lib`` and 1.451 ns in ``tbaq_fast.lib``. ``tbaq_func.sdc``,
+``tbaq_shift.sdc`` and ``tbaq_mbist.sdc`` are in the hand-off folder;
+the BIST mode's file equals the functional one, since
+``constraints/tbaq_mbist.sdc`` reads the functional constraints whole.
+
+7. Sign-off
+===========
+
+The first sign-off began at 00:27, beside a CI run of d5aaef5 on
+cores 8 to 14. Its RTL check's netlist reader (Yosys, 16 GB) was killed
+for want of memory (the kernel's log: ``Out of memory: Killed process
+... (yosys.bin) ... anon-rss:15922436kB``), and the check reported
+``ERROR rtl ... yosys exited with -9``; the make was stopped at 00:58,
+and CI had ended at 00:54. The second began at 00:59 with the machine
+otherwise idle and eight checks at a time, and the same reader was
+killed again at 1,053 s; it was stopped at 01:29. Neither wrote a
+record. Commit 14caa66 gives the sign-off four checks at a time
+(``SIGNOFF_JOBS``), the clone was brought to it (a Makefile change that
+no stage stamps), and the third ran from 01:30 to 02:56 with a peak of
+38.5 GB in use on the machine (``free``, every 20 s). An earlier
+``make -n signoff`` at 23:25, meant as a dry run, had started a
+sign-off of the unfilled build, since the target's recipe calls
+``$(MAKE)``; it was stopped at 23:57 and wrote no record.
+
+The third run, ``signoff 1.6d``, lock compared, against the pending list
+of commit 14caa66:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 4309 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1259.52, 788.13) in tbaq [open: ...]
+   figures: bench_samples_per_cycle=1 synth_cells=55577 die_area_um2=3.9707e+06 core_area_um2=3.9176e+06 cell_area_um2=1.1779e+06 wire_length_um=4.9136e+06 power_mw=117.94 period_ns=8.333 setup_slack_ns=0.22594 hold_slack_ns=0.057719 timed_endpoints=53674 exceptions=20 excepted_endpoints=2124 max_delays_ns=58.333
+   SIGNOFF OPEN tbaq (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed. Items from ``report.json``:
+
+.. code-block:: text
+
+   slack setup/func/slow_1p08V_125C pass 0.22594 ns (at least 0), u_test.u_mbist.u_diag.finalize_pass[0]_reg/Q to u_test.u_mbist.u_diag.map_a[79]_reg/D
+   slack hold/func/fast_1p32V_m40C pass 0.057719 ns (at least 0), u_fft.out_index[3]_reg/Q to u_buffer.macro_addr[7][2]_reg/D
+   slack hold/shift/fast_1p32V_m40C: 0.059288 ns (figures); setup in shift +1.296 ns at the slow corner
+   electrical slew/func/slow_1p08V_125C pass 0 pins over; worst u_buffer.buf_3.u_macro/A_ADDR[3] 0.5888 ns (at most 0.5952)
+   electrical capacitance/func/slow_1p08V_125C pass 0 pins over; worst u_buffer.buf_7.rdata[61]_reg/Q 255.3 fF (at most 300)
+   electrical fanout/func/slow_1p08V_125C pass 0 pins over; worst u_alloc.ring[127][2]_reg/Q 7 (at most 8), u_alloc.ring[127][11]_reg/Q 7 (at most 8)
+   electrical port_buffers pass 0 ports meet logic with no buffer or pad between
+   antenna nets pass 0 nets break an antenna rule
+   routing opens pass 0 of 59350 signal nets open
+   routing shorts pass 0 shorts
+   routing rules pass 0 violations
+   lvs top/tbaq pass compared 140804 instances, 61262 nets and 186 ports
+   ir drop/VDD pass 1.2505 % (at most 1.6), 15 mV at clkbuf_leaf_16_hclk (2470.52, 162.992)
+   ir drop/VSS pass 0.98417 % (at most 1.6), 11.8 mV at clkbuf_3_2_0_clk_regs (834.677, 945.302)
+   power total pass 117.9 mW on the run workload, mode func, corner typ_1p20V_25C
+   size cells pass 44331 cells (at most 96000), buffers and ties aside; 64000 planned
+   rtl registers pass 9623 of 9643 registers' next states proved equal to the RTL
+
+The sign-off reads +0.226 ns of setup where the flow's final extraction
+read +0.067 ns, and +0.058 ns of hold at the fast corner where the flow
+read +0.030 ns. The gatesim check passed 22 of 22 items, the 11 bench
+runs on the synthesized and on the final netlist, and in the ``mbist``
+and ``mbist_diag`` runs on the final netlist every one of the 15 macros
+prints ``pass`` (``MBIST macro FFT_D128 pass`` and the same for the
+other fourteen). The mutant check drew 30 mutants, all killed, and 20 in
+control logic, of which survivor 91 (Known misses in the README) lives.
+
+The project's own checks, run by the same ``make signoff`` on the final
+database and netlist (the four-state simulation of ``final.v``, by
+``make fourstate-final``, for the first time):
+
+.. code-block:: text
+
+   SCAN CHAINS PASS: 16 chains traced
+   SCAN PASS: 16 chains shift their pattern in 1280 cycles
+   FOURSTATE PASS: 3411 samples of 23 control outputs, none unknown
+   FLOORPLAN CHECK PASSED on /work/tbaq-rel18/build/flow/final.odb
+   PASS  spare_reach            worst point (1395, 873) is 149.2 um from a cluster, 0 of 156102 grid points beyond 150 um
+   SPARE CHECK PASSED on /work/tbaq-rel18/build/flow/final.odb
+   TOPMETAL2 PASS no shape on layer 134 in build/flow/final.gds
+
+The make ended with status 0. The verdict is SIGNOFF OPEN, with TM2.c
+(review R13) its one open item, as in signoff_14; signoff_16 replaces
+signoff_14 as the last full sign-off and is the first of the RTL of
+c3e6b01. ``runs/signoff.csv`` holds its figures (``--record``).
+
 ``signoff_16.png`` is the final layout (``flow/image.py`` on
-``final.def``).
-
-6. What was not run
-===================
-
-The session landed at 22:30 UTC, six hours after its start, while the
-fill ran, so the fill, the hand-off views, the full sign-off and the
-project's own checks on the final database (scan shift, four-state
-simulation of the final netlist, floorplan, spares, TopMetal2) of this
-run had not ended, or had not started, when this record was written.
-The figures of the flow's extraction above are not sign-off figures:
-in signoff_13 the sign-off read +0.149 ns of setup where the flow read
-+0.007 ns on the same layout. The stage databases up to the ECO
-are saved in the run's build folder, and ``make signoff`` continues from
-the first stage whose inputs have changed, where that folder survives.
-signoff_14 stays the last full sign-off, of the RTL before c3e6b01.
+``final.def``), and ``signoff_16_spares.png`` the hand-off spare-cell
+map (``make final-spares-map``): 158 clusters, each with its 150 um
+reach, and the keep-out in red.

@@ -9,80 +9,37 @@ quantizer and packer send the codes on a 32-bit valid/ready port. Control
 is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
-**The block is not signed off.** The last full sign-off, signoff_14
-(`runs/signoff_14.rst`), read SIGNOFF OPEN with one open item, TM2.c
-(TopMetal2 density, which only the chip can meet, review R13), but its
-layout is of the RTL before commit c3e6b01 and its hand-off views of the
-earlier views script. signoff_16 (`runs/signoff_16.rst`) is the
-clean-checkout run of the repaired RTL and flow. Its ECO, with a new
-setup repair by gate sizing (R61), took the flow's extracted setup from
--0.552 ns after the detailed route to +0.067 ns, with hold +0.030 ns at
-the fast corner and no routing violation, and its final stage read the
-same with no net over its antenna ratio and a spare-cell reach of
-149.2 um. Its fill was running, and its hand-off views and full
-sign-off had not run, when this session landed. Until it has a full
-sign-off, the figures below are signoff_14's.
+**The block is not signed off.** Its last full sign-off, signoff_16
+(`runs/signoff_16.rst`), a clean-checkout `make signoff
+SIGNOFF_ARGS=--record` of the present RTL and flow, reads SIGNOFF OPEN
+with one open item, TM2.c (TopMetal2 density, which only the chip can
+meet, review R13). Every other check passed on its filled GDS and final
+netlist: setup +0.226 ns at the slow corner in func and mbist, hold
++0.058 ns at the fast corner, no pin over its slew, capacitance or
+fanout limit and every switching input port buffered (electrical), no
+net over its antenna ratio, a clean routing check and LVS, and bench on
+the final netlist with every macro's BIST, equiv, rtl, crossings,
+clocks, power, IR (VDD 15.0 mV, 1.25%), coverage, mutants, structure
+and placement. The project's scan-shift, four-state (on the final
+netlist), floorplan, spare-cell and TopMetal2 checks passed on the final
+database, with a spare-cell reach of 149.2 um against 150. The hand-off
+views are the LEF abstract with the keep-out open on Metal1 to Metal5,
+a timing view of the functional and of the shift mode at each corner,
+each written in a session of its own, and the SDC of each mode.
 
-signoff_14 ran `make signoff SIGNOFF_ARGS=--record` to a filled GDS, the
-hand-off views and a full sign-off report in every mode, lock compared,
-against the pending list of its day. Every check but TM2.c passed on its
-final layout: setup +0.149 ns at
-the slow corner in func and mbist, hold +0.046 ns at the fast corner, no
-pin over its slew, capacitance or fanout limit and every switching input
-port buffered (electrical), no net over its antenna ratio, a clean
-routing check and LVS, and bench on the final netlist with every
-macro's BIST, equiv, rtl, crossings, clocks, power, IR (VDD 14.3 mV,
-1.20%), coverage, mutants, structure and placement. The project's
-scan-shift, floorplan, spare-cell and TopMetal2 checks passed on the
-final database, with a spare-cell reach of 149.4 um against 150; its
-four-state simulation ran on the RTL (R60).
+signoff_16's stages ran from a clean clone, its synthesis to detailed
+route at commit c3e6b01, its ECO and final stage at aa143a0, its
+fill and views at d5aaef5 and its sign-off at 14caa66; every stage's sources in this
+commit are those that ran, by the stages' content stamps
+(`runs/signoff_16.rst`, Sections 2 and 6). Its ECO took the flow's
+extracted setup from -0.552 ns after the detailed route to +0.067 ns,
+with a setup repair by gate sizing (R61), and its antenna pass's second
+round cleared a net that the first round's diode left over its ratio
+(R59).
 
-signoff_14's stages through the detailed route are signoff_12's clean
-run (`runs/signoff_12.rst`, Section 3: a clean clone of a369baa, whose
-sources of those stages are the same in this commit), and its timing
-ECO is signoff_13's (commit 9dcd88a, `runs/signoff_13.rst`); the
-spare-reach ECO stage, final stage, GDS, fill, views and sign-off ran
-from commit 2d6133e. The spare-reach ECO (R53) moved one member of the
-cluster nearest the worst point, `spare_060_mux2`, 11.8 um into decap
-room beside its cluster and routed its tie net again with no violation;
-the worst point went from 150.4 to 149.4 um, and timing and every
-sign-off figure but the wire length stayed as signoff_13's.
+![Final layout of signoff_16, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_16.png)
 
-Against signoff_10, the last full sign-off before signoff_13
-(`runs/signoff_9.rst`, Section 8), setup went from -0.245 to +0.149 ns,
-slew and capacitance pins from 11 to none, unbuffered ports from 10 to
-none, antenna nets from 2 to none, Metal5 shorts from 9 to none and LVS
-shorts from 2 to none. The changes between them are in the ECO: port
-buffers (R48), fanout counted without diodes (R49), a setup repair at
-the slowest edge of each miss (R50), an antenna pass on the second
-pass's routes (R51), and, decisive for the routes, each changed net
-routed again inside the guides that it had before the pass instead of
-the incremental global route's (R52): signoff_12's first pass, without
-it, detoured its diode nets to -6.044 ns and ten strap shorts, and
-signoff_13's first pass read +0.007 ns with one violation, which its
-second pass removed.
-
-![Final layout of signoff_16, the repaired RTL, after the ECO with its setup sizing, the spare-reach ECO and the final stage, before fill and sign-off (flow/image.py on its DEF)](runs/signoff_16.png)
-
-![Final layout of signoff_14 after the timing and spare-reach ECOs and the final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_14.png)
-
-![Hand-off spare-cell map of signoff_14: each cluster's centre on the final layout with its 150 um reach (make final-spares-map)](runs/signoff_14_spares.png)
-
-![Final layout of signoff_13 after its three ECO passes and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_13.png)
-
-![Congested gcells of groute_45, the last global route with overflow before the committed flow](runs/groute_45_congestion.png)
-
-![Layout at the end of the route stage of groute_49, decap and fill in every free site](runs/groute_49.png)
-
-![Layout of droute_1, groute_49 after detailed routing, as signoff_1 judged it](runs/droute_1.png)
-
-![Layout of droute_3, groute_53 after detailed routing (flow/image.py on its DEF)](runs/droute_3.png)
-
-![Final layout of signoff_4 after the ECO and final stage, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_4.png)
-
-![Final layout of signoff_8, signoff_4's layout after the second ECO pass, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_8.png)
-
-![Final layout of signoff_10, the present flow's clean-clone run, after its two ECO passes and final stage: POWER_0 low in channel A and the east channel 15 um wider (flow/image.py on its DEF)](runs/signoff_10.png)
+![Hand-off spare-cell map of signoff_16: each cluster's centre on the final layout with its 150 um reach, and the keep-out (make final-spares-map)](runs/signoff_16_spares.png)
 
 ## Targets and results
 
@@ -93,21 +50,21 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.149 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.region_select[4]_reg/Q` to `addr_short_2[7]_reg/D`, at sign-off of signoff_14's final layout (signoff_13's the same); the flow's own extraction read +0.007 ns on the same layout. Earlier: −4.092 ns (signoff_4), −0.245 ns (signoff_10). | `runs/signoff_14.rst`, `runs/signoff.csv` |
-| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.046 ns at the fast corner, `u_test.u_mbist.u_diag.data_short[27]_reg/Q` to an SCD input (signoff_14, as signoff_13); earlier −0.034 ns in shift (signoff_4) | `runs/signoff_14.rst` |
-| Routing | no overflow, no DRC | no congested gcell in the route stage; 2 detailed-route violations, and none after the second of the three ECO passes; the spare-reach ECO's route of one tie net ended with none; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,551 signal nets (signoff_14, as signoff_13). Earlier: 9 Metal5 shorts with the SRAM grid's straps after the ECO (signoff_10, R38) | `runs/signoff_13.rst`, `runs/signoff_14.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.585 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[0]` (slow), worst capacitance 251.1 fF against 300; every switching input port buffered (signoff_14, as signoff_13). Earlier 72 and 36 pins (signoff_4), 9 and 2 (signoff_10) | `runs/signoff_14.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 55,434 cells after synthesis, 1,185,120 um² of standard cells at sign-off (signoff_14) | `runs/signoff.csv` |
-| Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die (1.598:1), 52.9% (signoff_16's floorplan report; 2,518.56 um wide in signoff_12 to signoff_15, before the RTL repairs of c3e6b01) | `doc/floorplan.rst` |
-| Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | placed and checked; the LEF abstract written from the placed database leaves it open on Metal1 to Metal5 | `scripts/check_floorplan.tcl`, `scripts/check_abstract.tcl` |
-| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,511 flops, 13 lockup latches, none ending on a synchronizer or an element without reset; on signoff_14's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_14.rst` |
-| Spare cells | every point within 150 um of a cluster | worst point 149.4 um, 0 of 156,102 grid points beyond, 159 clusters, on signoff_14's final database after the spare-reach ECO moved one member; 150.4 um before it (signoff_10, signoff_13), 148.4 um on signoff_4 with 162 clusters | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_14.rst` |
-| Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches | `signoff run --only coverage` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.226 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.finalize_pass[0]_reg/Q` to `map_a[79]_reg/D`, at sign-off of signoff_16's final layout; the flow's own extraction read +0.067 ns on the same layout | `runs/signoff_16.rst`, `runs/signoff.csv` |
+| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.058 ns at the fast corner in func and mbist, `u_fft.out_index[3]_reg/Q` to `u_buffer.macro_addr[7][2]_reg/D`, and +0.059 ns in shift (signoff_16) | `runs/signoff_16.rst` |
+| Routing | no overflow, no DRC | no overflow in the route stage; 9 detailed-route violations, none after the ECO's first pass; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,350 signal nets (signoff_16) | `runs/signoff_16.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.589 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[3]` (slow), worst capacitance 255.3 fF against 300; every switching input port buffered (signoff_16) | `runs/signoff_16.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,577 cells after synthesis, 44,331 logic cells (buffers and ties aside) and 1,177,901 um² of standard cells at sign-off (signoff_16) | `runs/signoff.csv` |
+| Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die (1.598:1), 52.9% (signoff_16's floorplan report) | `doc/floorplan.rst` |
+| Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | checked on the final database; the LEF abstract of signoff_16's final database, and of the placed database in CI, leaves it open on Metal1 to Metal5 | `scripts/check_floorplan.tcl`, `scripts/check_abstract.tcl`, `runs/signoff_16.rst` |
+| Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,513 flops, 12 lockup latches, none ending on a synchronizer or an element without reset; on signoff_16's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_16.rst` |
+| Spare cells | every point within 150 um of a cluster | worst point 149.2 um at (1395, 873), 0 of 156,102 grid points beyond, 158 clusters, on signoff_16's final database after the spare-reach ECO moved one member (150.4 um before it) | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_16.rst` |
+| Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches (signoff_16's sign-off) | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below, proved to change only idle SRAM buses (`make formal-next-macro`) | `signoff run --only mutants`, with the bench of this commit |
-| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_14's final netlist and the synthesized one | `runs/signoff_14.rst` |
-| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` runs on signoff_14's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_14 |
-| Static IR drop | 1.6% at the workload's power | VDD 14.3 mV, 1.196%; VSS 11.7 mV, 0.972%, at 118.4 mW with the ten supply pins as sources (signoff_14, as signoff_13) | `runs/signoff_14.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_14's filled GDS; LVS compares 141,885 instances, 61,500 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_14). Earlier: 2 LVS shorts and 2 antenna nets (signoff_10) | `runs/signoff_14.rst` |
+| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_16's final netlist and the synthesized one | `runs/signoff_16.rst` |
+| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` and `mbist_diag` runs on signoff_16's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_16 |
+| Static IR drop | 1.6% at the workload's power | VDD 15.0 mV, 1.25%; VSS 11.8 mV, 0.98%, at 117.9 mW with the ten supply pins as sources (signoff_16) | `runs/signoff_16.rst`, `runs/signoff.csv` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_16's filled GDS; LVS compares 140,804 instances, 61,262 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_16) | `runs/signoff_16.rst` |
 
 ## RTL freeze
 
@@ -142,13 +99,15 @@ sign-off groups (`make ci`).
 
 ## Known misses
 
-- signoff_16, the run of the repaired RTL, had not reached its sign-off
-  when this session landed (its fill was running). The full sign-off, the
-  hand-off views of the present views script and the four-state
-  simulation of the final netlist (`make fourstate-final`) have
-  therefore not run on a layout of the present RTL; `make signoff` runs
-  all three. CI's four-state simulation (`make fourstate`) is of the
-  RTL.
+- CI's four-state simulation (`make fourstate`) is of the RTL, which
+  resolves an unknown select to one branch; `make signoff` runs the same
+  bench on the final netlist (`make fourstate-final`), which signoff_16
+  passed.
+- The sign-off needs most of this machine's 47 GiB: with eight checks at
+  a time its RTL check's netlist reader (16 GB) was killed for want of
+  memory, once beside a CI run and once alone (`runs/signoff_16.rst`,
+  Section 7). `make signoff` runs four at a time (`SIGNOFF_JOBS`), which
+  peaked at 38.5 GB in use; a run beside it can still starve it.
 - One mutant survives the bench: the BIST's next-macro condition stuck at 1
   in the logic of the macro register (survivor 91, `rtl/tbaq_mbist.sv`,
   as the mutant check of 26 December 2026 names it). It advances the
@@ -167,14 +126,12 @@ sign-off groups (`make ci`).
   the compare logic (`make formal-region`, review R24); the wiring of the
   five gather registers into the 208-bit bus in `rtl/tbaq.sv` is outside
   the proof and rests on the bench's BIST runs and the RTL as read.
-- The ECO's antenna pass now checks its own routes and repeats while a
+- The ECO's antenna pass checks its own routes and repeats while a
   gate pin is over its ratio (R59), because the router can join a diode
-  to its net only above the violating layer. signoff_15's final database
-  held one such net (`net28292` at `_85934_/B`, 320.98 against 200 on
-  Metal3). In signoff_16 the first diode beside `_58281_/A_N` again left
-  its net over the ratio, and the pass's second round cleared it
-  (`runs/signoff_16.rst`, Section 5.4). Nothing makes the router join a
-  diode below the violating layer.
+  to its net only above the violating layer. In signoff_16 the first
+  diode beside `_58281_/A_N` left its net over the ratio, and the pass's
+  second round cleared it (`runs/signoff_16.rst`, Section 5.4). Nothing
+  makes the router join a diode below the violating layer.
 - The bench check of a line start offered during a flush (R54) bounds the
   acceptance from below by the fill and drain of the case, 3,327 cycles
   after the flush command, and the repaired RTL takes the sample 3,350
@@ -200,7 +157,7 @@ sign-off groups (`make ci`).
   here.
 - The ten scan inputs that signoff_10 found without a port buffer
   (`scan_in[5]` to `scan_in[9]` and `scan_in[11]` to `scan_in[15]`) are
-  buffered by the ECO (R48), and signoff_13's electrical check passes;
+  buffered by the ECO (R48), and signoff_16's electrical check passes;
   the buffers stand beside the ports at the die's south edge and drive
   the chains' first flops across the core, so the later passes gave five
   of their nets antenna diodes. They would belong in the stitch stage,
@@ -208,11 +165,11 @@ sign-off groups (`make ci`).
 - The spare-cell stage still places a cluster's members eastward from
   its site, so the cluster's centre lies east of where its cover was
   computed, and the final database met the reach only after the
-  spare-reach ECO moved one member (R53); the margin is 0.6 um at
-  (2055, 608) um. Centring the members in the spare stage took the
-  reach on signoff_12's stitched database from 150.4 to 149.8 um, but it
-  changes every later stage and is not in the flow
-  (`runs/signoff_12.rst`, Section 7).
+  spare-reach ECO moved one member (R53); the margin is 0.8 um at
+  (1395, 873) um on signoff_16's final database. Centring the members in
+  the spare stage took the reach on signoff_12's stitched database from
+  150.4 to 149.8 um, but it changes every later stage and is not in the
+  flow (`runs/signoff_12.rst`, Section 7).
 - The clock pin that read 172.9 ps against 150 in signoff_4 is gone: the
   worst clock pin of signoff_10 reads 58.6 ps; which change removed it
   was not traced.
@@ -222,14 +179,16 @@ sign-off groups (`make ci`).
   keep the guides that they had (R52); a changed net whose old guides
   run through a crowded gcell can still take a worse route than before.
 - The sign-off and the flow read different setup on the same layout:
-  +0.149 ns at sign-off against +0.007 ns on the flow's extraction of
-  signoff_13's final layout (signoff_10: -0.245 against -0.361 ns). The
-  sign-off reads the installed flow platform's standard-cell Liberty
-  (revision 0.1.3) and the flow the kit's (0.1.4), which gave 0.18 ns of
-  difference on signoff_8's layout (`runs/signoff_7.rst`, Section 7); the
-  flow's figure is the one that its repairs aim at.
-- The Metal5 shorts at the macros' pin edges (R38) are gone from
-  signoff_13 because the ECO no longer sends its changed nets along new
+  +0.226 ns at sign-off against +0.067 ns on the flow's extraction of
+  signoff_16's final layout, and +0.058 against +0.030 ns of hold at the
+  fast corner. The sign-off reads the installed flow platform's
+  standard-cell Liberty (revision 0.1.3) and the flow the kit's (0.1.4),
+  which gave 0.18 ns of difference on signoff_8's layout
+  (`runs/signoff_7.rst`, Section 7); the flow's figure is the one that
+  its repairs aim at.
+- The Metal5 shorts at the macros' pin edges (R38) have not stood at a
+  sign-off since signoff_13 (signoff_16's routing check finds none)
+  because the ECO no longer sends its changed nets along new
   guides (R52), not because anything keeps a net off those straps: the
   held-back Metal5 capacity tried before slowed the route stage's
   incremental global route past 44 minutes, and on Metal2 to Metal4 the
@@ -336,24 +295,11 @@ two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
 survivor 91 but for idle SRAM buses (`make formal-next-macro`).
-From a clean checkout with an empty HOME it passed in about 55 minutes
-at commit aa143a0 (26 December 2026, on seven of the machine's fifteen
-cores beside signoff_16's ECO on the other eight), in about 43 minutes
-at commit 407e360 (the same day, beside signoff_16's detailed route, 27
-minutes of them in the mutant check), in about 42 minutes
-at commit 9f63cb8 (the same day, beside signoff_15's detailed route and
-ECO), in
-about 43 minutes at commit 7fb0293 (the same day, beside its detailed
-route), in about 49 minutes at commit 4fee1ea (26 December 2026, on seven of the machine's fifteen
-cores beside a clean-clone flow run on the other eight), in about 42
-minutes at commit 2d6133e (26 December 2026, on seven of the machine's fifteen
-cores beside signoff_14's spare-reach ECO, final stage and fill), in
-about 43 minutes at commit 9dcd88a (25 December 2026, on seven of the machine's fifteen
-cores beside signoff_13's ECO), in 39 min 54 s at
-commit 520da75 (25 December 2026, on seven of the machine's fifteen
-cores beside signoff_12's ECO, 27 of them in the mutant check) and in
-27 min 57 s at commit "End the detailed route after twenty iterations"
-with the machine's other cores beside a detailed route. `make place` builds the
+From a clean checkout with an empty HOME it passed in about 56 minutes
+at commit d5aaef5 (27 December 2026, on seven of the machine's fifteen
+cores beside signoff_16's fill, views and first sign-off attempt on the
+other eight, 40 minutes of them in the mutant check); each earlier
+passing run took 28 to 55 minutes. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (port, fanout, slew, capacitance and setup buffers,
@@ -374,7 +320,11 @@ own checks on the final database (scan shift, four-state reset of the
 final netlist, spare cells, floorplan and no TopMetal2); `make signoff
 SIGNOFF_ARGS=--record` also writes the run's figures to
 `runs/signoff.csv`, as the sign-off's record check asks after a change
-that moves them. `make fourstate` runs the four-state reset simulation
+that moves them, and `SIGNOFF_JOBS` (4) sets how many checks the
+sign-off runs at a time. From an empty `build/` on eight cores, signoff_16
+took about 5 h 40 min of stages up to the views (2 h 18 min of them in
+the detailed route and about 2 h in the ECO) and 1 h 26 min of sign-off
+with the project's own checks (`runs/signoff_16.rst`). `make fourstate` runs the four-state reset simulation
 of the RTL, `make fourstate-final` the same bench on the final netlist,
 and `make scan-sim` the scan shift simulation. Every
 stage runs with eight threads (`THREADS`), since the placer, the tree
