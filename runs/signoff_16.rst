@@ -51,7 +51,7 @@ which changed after c3e6b01.
    fill                              from 22:20, stopped at 22:30
    gds, fill (again)                 23:57 to 00:23 on 27 December
    views                             00:23 to 00:27 (see Section 6)
-   sign-off                          00:27, 00:59 and 01:30 (Section 7)
+   sign-off                          00:27 and 00:59 (stopped), 01:30 to 02:56 (Section 7)
 
 3. Synthesis to global route
 ============================
