@@ -152,13 +152,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
 
 # Hand-off views. The abstract, checked to leave the keep-out open, and the
 # timing view of each mode and corner are each written in a session of
-# their own.
+# their own. The shift views are checked to time every scan port.
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 FUNC_VIEWS   := $(VIEW_CORNERS:%=$(VIEWS)/tbaq_%.lib)
 SHIFT_VIEWS  := $(VIEW_CORNERS:%=$(VIEWS)/tbaq_shift_%.lib)
 
 views: $(VIEWS)/tbaq.lef $(FUNC_VIEWS) $(SHIFT_VIEWS) $(VIEWS)/tbaq_mbist.sdc $(VIEWS)/tbaq.spef $(VIEWS)/tbaq.gds
+	python3 scripts/check_views.py $(SHIFT_VIEWS)
 
 $(VIEWS)/tbaq.lef: $(BUILD)/final.odb flow/views.tcl scripts/check_abstract.tcl
 	$(call run,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
@@ -288,7 +289,7 @@ include mk/checks.mk
 .PHONY: ci
 
 # Function checks, the flow through placement and scan stitching with the
-# floorplan and scan checks, the early sign-off run, both own simulations
+# floorplan, scan and shift-view checks, the early sign-off run, both own simulations
 # and the proofs on the BIST
 ci:
 	signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -297,6 +298,7 @@ ci:
 	@$(MAKE) --no-print-directory fourstate
 	@$(MAKE) --no-print-directory grt-probe
 	@$(MAKE) --no-print-directory check-scan
+	@$(MAKE) --no-print-directory check-views
 	@$(MAKE) --no-print-directory scan-sim
 	@$(MAKE) --no-print-directory topmetal2-selftest
 	@$(MAKE) --no-print-directory abstract-selftest

@@ -783,9 +783,14 @@ named in Section 2.
      - A shift view at each corner, each mode and corner in a session of
        its own, and the SDC of every mode in the hand-off
        (``flow/views.tcl``, integration notes Section 1).
-     - ``make views`` in signoff_16 (``runs/signoff_16.rst``, Section 6)
-     - Passes: the shift views give ``scan_in[0]`` setup and hold arcs,
-       the functional views none, and each mode's SDC is handed off
+     - ``make views`` in signoff_16 (``runs/signoff_16.rst``, Section 6);
+       ``make check-views`` in CI (``scripts/check_views.py``), on the
+       stitched database's slow-corner views
+     - Passes: signoff_16's shift views give ``scan_in[0]`` setup and
+       hold arcs, the functional views none, and each mode's SDC is
+       handed off. The check of every scan port passes on the stitched
+       database's shift view and fails on its functional view; it has
+       not run on signoff_16's final views
    * - R59
      - signoff_15's antenna pass put a diode beside ``_85934_/B``, but the
        router joined it to the net's Metal3 trunk only through Metal4,

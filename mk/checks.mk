@@ -106,6 +106,30 @@ abstract-selftest: $(BUILD)/place.odb
 	else echo "abstract-selftest: the check did not find the case's obstructions in the keep-out"; exit 1; fi
 
 # ======================================================================
+# Scan arcs in the shift-mode timing views
+# ======================================================================
+
+# The stitched database's functional and shift views at the slow corner,
+# with ideal wires, written by flow/views.tcl as it writes the final ones.
+# The check must pass on the shift view and fail on the functional view,
+# which holds the scan controls by case analysis. make views runs the same
+# check on the final shift views of every corner.
+.PHONY: check-views
+
+STITCH_VIEWS := $(BUILD)/stitch_views
+
+check-views: $(BUILD)/stitch.odb flow/views.tcl scripts/check_views.py $(SDC)
+	$(call run,stitch_view_func,env VIEW=func VIEW_CORNER=slow VIEW_DB=$(BUILD_DIR)/stitch.odb \
+		VIEW_DIR=$(BUILD_DIR)/stitch_views VIEW_SPEF= $(OPENROAD) flow/views.tcl)
+	$(call run,stitch_view_shift,env VIEW=shift VIEW_CORNER=slow VIEW_DB=$(BUILD_DIR)/stitch.odb \
+		VIEW_DIR=$(BUILD_DIR)/stitch_views VIEW_SPEF= $(OPENROAD) flow/views.tcl)
+	python3 scripts/check_views.py $(STITCH_VIEWS)/tbaq_shift_slow.lib
+	@out=$$(python3 scripts/check_views.py $(STITCH_VIEWS)/tbaq_slow.lib 2>&1); rc=$$?; echo "$$out" | head -4; \
+	if [ $$rc -ne 0 ] && echo "$$out" | grep -q "scan_in\[0\]: no setup or recovery check"; then \
+		echo "check-views: the check fails on the functional view, as it must"; \
+	else echo "check-views: the check did not find the functional view's missing scan arcs"; exit 1; fi
+
+# ======================================================================
 # Proofs on the BIST: the compare's region rule (review R24), and that the
 # mutant check's survivor 91 changes only the SRAM buses of idle ports
 # ======================================================================

@@ -99,6 +99,14 @@ sign-off groups (`make ci`).
 
 ## Known misses
 
+- The shift-view check (`scripts/check_views.py`: a setup and a hold
+  check against a clock port at each `scan_in`, `scan_en` and
+  `test_mode`, and a clock arc at each `scan_out`) came after signoff_16.
+  CI runs it on the stitched database's slow-corner views, where it
+  passes on the shift view and fails on the functional one
+  (`make check-views`), and `make views` runs it on the final shift
+  views, but it has not run on signoff_16's; that run's record reads the
+  arcs of `scan_in[0]` alone (`runs/signoff_16.rst`, Section 6).
 - CI's four-state simulation (`make fourstate`) is of the RTL, which
   resolves an unknown select to one branch; `make signoff` runs the same
   bench on the final netlist (`make fourstate-final`), which signoff_16
@@ -286,6 +294,9 @@ The test command, which CI runs, is
 It runs `signoff run signoff/tbaq.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement and scan stitching with the floorplan and scan
 checks, the LEF abstract of the placed database with its keep-out check,
+the stitched database's functional and shift views at the slow corner
+with the shift-view check, which must pass on the shift view and fail on
+the functional one (`make check-views`),
 `signoff run --early` on the placed database, the four-state reset
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
@@ -314,7 +325,7 @@ again), `make final-spares-map` the picture of the hand-off spare-cell
 map, `make views` the hand-off views in `build/flow/views/` (GDS, LEF
 abstract, netlist, SPEF, the SDC of each mode, and Liberty views of the
 functional and shift modes at each corner, listed in the integration
-notes, Section 1), and `make signoff` rebuilds to the filled GDS,
+notes, Section 1, the shift views checked to time every scan port), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset of the
 final netlist, spare cells, floorplan and no TopMetal2); `make signoff
