@@ -123,8 +123,8 @@ Flush and clear are commands. A write with CONTROL[1] = 1 sends one flush
 to the core with the next copy. Flushes written while a copy is in
 flight are merged into one, which the core treats like a flush that
 joins one in progress (specification, Section 2.3). A flush written while
-the core is in reset, or within 100 ns after ``rst_n`` rises, is
-discarded. A write with CONTROL[2] = 1 clears
+the core is in reset is discarded, and one written within 100 ns after
+``rst_n`` rises can be discarded. A write with CONTROL[2] = 1 clears
 STATUS[4] at once in the fabric domain. The three bits of one CONTROL
 write act together, so a write of 0x7 enables, flushes and clears.
 

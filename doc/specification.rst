@@ -79,8 +79,10 @@ and never splits a line. The line closes after that many samples.
   before the next sample enters the pipeline. The input stage holds up
   to two accepted samples, so the sample after the one that closes or
   ends a line can be accepted before the fill. A held sample enters the
-  pipeline or is discarded after the fill, and raises its framing error
-  then.
+  pipeline or is discarded after the fill. A framing error is raised
+  once every sample accepted before its sample has entered the pipeline
+  or been discarded and no zero fill is running, so a sample held
+  through a fill or by the interlock raises it then.
 - A sample with ``smp_line_start`` high that arrives while a line is
   open ends the current line early. The current segment is zero-filled
   as above, the framing-error event is raised, and the sample then opens
