@@ -339,6 +339,7 @@ module tbaq_tb;
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_LONG   = 2;
+    localparam int READY_LOW    = 3;
 
     int          monitor_mode     = MON_OFF;
     logic [32:0] expected [$];
@@ -357,6 +358,9 @@ module tbaq_tb;
     int          ready_mode       = READY_ALWAYS;
     int          ready_run        = 0;
     bit          ready_level      = 1'b1;
+
+    // A BIST run that starts clears the data path, and with it a word held at the port
+    bit          bist_may_clear   = 1'b0;
 
     function automatic string header_field(int word);
         case (word)
@@ -419,6 +423,9 @@ module tbaq_tb;
             READY_ALWAYS: begin
                 return 1'b1;
             end
+            READY_LOW: begin
+                return 1'b0;
+            end
             READY_RANDOM: begin
                 if (ready_run <= 0) begin
                     ready_level = !ready_level;
@@ -458,7 +465,7 @@ module tbaq_tb;
                 end
             end
             else begin
-                if (held_valid && !code_valid_seen)
+                if (held_valid && !code_valid_seen && !bist_may_clear)
                     fail($sformatf("code_valid fell before the held word %09h was taken", held_word));
                 if (held_valid && {code_last_seen, code_data_seen} !== held_word)
                     fail($sformatf("held word changed from %09h to %09h before it was taken", held_word, {code_last_seen, code_data_seen}));
@@ -2231,7 +2238,71 @@ module tbaq_tb;
         repeat (100) clk_edge();
         run_case("short");
 
+        mbist_clears_held_codes();
         mbist_capture_at_core_reset();
+    endtask
+
+    // Codes that wait in the data path when a BIST starts are discarded.
+    // code_ready stays low from before the block's first word until after the
+    // run, so a word that the run failed to clear is still offered when the
+    // port is checked.
+    task automatic mbist_clears_held_codes();
+        logic [323:0] status;
+        int           cycles;
+
+        $display("block held at the code port during a BIST");
+        ready_mode   = READY_LOW;
+        monitor_mode = MON_OFF;
+        set_line_length(256);
+
+        // block 0 and two segments of block 1
+        stream_lines(18, 256);
+
+        // first header word offered, code FIFO and quantizer full
+        cycles = 0;
+        while (!code_valid_seen && cycles < 4000) begin
+            clk_edge();
+            cycles++;
+        end
+        repeat (64) clk_edge();
+        if (!code_valid_seen || code_data_seen[31:16] != SYNC_WORD)
+            fail($sformatf("the block held before the BIST does not offer its first header word (code_valid %0d, code_data %08h)",
+                           code_valid_seen, code_data_seen));
+        $display("header word %08h held at the code port while the quantizer waits", code_data_seen);
+        checks++;
+
+        // MAP_1 alone
+        bist_may_clear = 1'b1;
+        mbist_command(7'b1_0_0_0110);
+        ahb_wait_value(REG_STATUS, 32'h20, 32'h20, 200, "STATUS.bist while the BIST runs");
+        clk_edge();
+        if (code_valid_seen)
+            fail($sformatf("code_valid still offers %09h from before the BIST while the BIST runs", {code_last_seen, code_data_seen}));
+        bist_may_clear = 1'b0;
+        mbist_wait(status);
+
+        // no word until new samples are offered
+        for (int n = 0; n < 500; n++) begin
+            clk_edge();
+            if (code_valid_seen) begin
+                fail($sformatf("code_valid offers %09h after the BIST with no sample offered since: codes held in the data path when the BIST started were not discarded",
+                               {code_last_seen, code_data_seen}));
+                break;
+            end
+        end
+        checks++;
+
+        if (status[22:8] !== 15'h0040 || status[7:4] != 4'd6 || status[323:23] != '0)
+            fail($sformatf("MAP_1 run over a held block: pass vector %04h and macro %0d, expected 0040 and 6 with no flags or lines",
+                           status[22:8], status[7:4]));
+        ahb_expect(REG_STATUS, 32'h2C, 32'h0, "STATUS.flushing, STATUS.outstanding and STATUS.bist after a BIST that cleared a held block");
+        checks++;
+
+        // the next case matches the model from its first word
+        $display("short case after the BIST over a held block");
+        ready_mode = READY_ALWAYS;
+        repeat (100) clk_edge();
+        run_case("short");
     endtask
 
     // A capture of MBIST_STATUS as rst_n falls reads either the results of the
@@ -2555,7 +2626,7 @@ module tbaq_tb;
                 test_ahb();
             end
             "mbist": begin
-                watchdog_us = 1500.0;
+                watchdog_us = 1800.0;
                 test_mbist();
             end
             "mbist_diag": begin
