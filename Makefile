@@ -58,7 +58,7 @@ SOURCES_droute    := flow/droute.tcl flow/report.tcl $(SETTINGS)
 SOURCES_eco       := flow/eco.tcl flow/report.tcl $(SETTINGS)
 SOURCES_eco_spares := flow/eco_spares.tcl $(SETTINGS)
 SOURCES_final     := flow/final.tcl $(SETTINGS)
-SOURCES_gds       := flow/gds.py flow/fill.py
+SOURCES_gds       := flow/gds.py flow/fill.py flow/fill_areas.tcl flow/settings.tcl
 
 .PHONY: always
 
@@ -145,6 +145,7 @@ KIT_GDS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gd
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(STAMPS)/gds.md5
+	$(call run,fill_areas,env AREAS_DB=$(BUILD_DIR)/final.odb AREAS_FILE=$(BUILD_DIR)/final_fill_areas.txt $(OPENROAD) flow/fill_areas.tcl)
 	$(call run,gds,klayout -zz -r flow/gds.py -rd routed=$(BUILD_DIR)/final.def -rd gds=$(BUILD_DIR)/unfilled.gds \
 		-rd tech=$(KIT_TECH) -rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)")
 	$(call run,fill,klayout -zz -r flow/fill.py -rd gds=$(BUILD_DIR)/unfilled.gds -rd filled=$(BUILD_DIR)/final.gds \
@@ -272,6 +273,7 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory fourstate-final || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
+	$(MAKE) --no-print-directory check-fill || status=1; \
 	exit $$status
 
 # Floorplan, scan and spare-cell targets on the final database
@@ -302,4 +304,6 @@ ci:
 	@$(MAKE) --no-print-directory scan-sim
 	@$(MAKE) --no-print-directory topmetal2-selftest
 	@$(MAKE) --no-print-directory abstract-selftest
+	@$(MAKE) --no-print-directory fill-drc-selftest
+	@$(MAKE) --no-print-directory fill-drc
 	@$(MAKE) --no-print-directory formal

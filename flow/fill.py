@@ -193,6 +193,11 @@ front_blocked = cells + macros + keepout + shapes(31, 0).sized(um(1.0), um(1.0),
 activ_blocks = lambda i, j: (int(i * 5.0 // 20) + int(j * 5.0 // 20)) % 2 == 0
 activ_boxes = candidates(3.4, 3.4, 5.0, 5.0, 0.8, 0.8, activ_blocks)
 obstacles = front_blocked + shapes(1, 0) + shapes(5, 0).sized(um(0.68), um(0.68), 2) + shapes(6, 0).sized(um(0.68), um(0.68), 2)
+
+# The SRAMs' own shapes are not read. Their n-well reaches the outline and
+# their contacts lie 0.32 um inside it, so Activ fill keeps 1.1 um from the
+# outline (AFil.c, AFil.d). GatPoly fill keeps that much from every outline.
+obstacles += macros.sized(um(0.68), um(0.68), 2)
 report.append(("Activ", place(1, activ_boxes, obstacles + shapes(1, 23), 0.42)))
 
 poly_blocks = lambda i, j: (int(i * 10.0 // 20) + int(j * 2.5 // 20)) % 2 == 1

@@ -10,9 +10,6 @@ set ::clock_tree_built 1
 read_sdc $project_root/constraints/tbaq_func.sdc
 routing_setup
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
 # ----------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------
@@ -30,16 +27,6 @@ check_placement -verbose
 save_stage final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-
-# Die and keep-out for the GDS fill, in um
-set die  [$block getDieArea]
-set core [$block getCoreArea]
-set handle [open $build_dir/final_fill_areas.txt w]
-puts $handle [format "die     %.3f %.3f %.3f %.3f" 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-puts $handle [format "keepout %.3f %.3f %.3f %.3f" \
-    [expr {double([$core xMax]) / $dbu - $keepout_size}] [expr {double([$core yMax]) / $dbu - $keepout_size}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-close $handle
 
 # ----------------------------------------------------------------------
 # Reports

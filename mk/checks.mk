@@ -1,7 +1,6 @@
 # ======================================================================
 # checks.mk
-# Four-state reset and scan shift simulations, the global-router probe and
-# the proofs on the BIST
+# Own simulations, layout checks and proofs
 # ======================================================================
 
 BUILD  ?= build/flow
@@ -128,6 +127,47 @@ check-views: $(BUILD)/stitch.odb flow/views.tcl scripts/check_views.py $(SDC)
 	if [ $$rc -ne 0 ] && echo "$$out" | grep -q "scan_in\[0\]: no setup or recovery check"; then \
 		echo "check-views: the check fails on the functional view, as it must"; \
 	else echo "check-views: the check did not find the functional view's missing scan arcs"; exit 1; fi
+
+# ======================================================================
+# Kit DRC of the fill at macro and die edges
+# ======================================================================
+
+# The sign-off's DRC takes the kit's SRAMs as black boxes, so it cannot see
+# fill too close to their inner shapes. scripts/check_fill.py cuts windows
+# round every SRAM, the die and the keep-out, and runs the kit's main and
+# extra rules on them with and without the fill. CI runs it on the placed
+# block, streamed and filled as the final stage does, and on a case where
+# it must fail; make signoff runs it on the final GDS.
+.PHONY: fill-drc fill-drc-selftest check-fill
+
+FILL_DRC_JOBS ?= 7
+FILL_PLACE    := $(CHECKS)/fill_place
+
+fill-drc: $(BUILD)/place.odb
+	@mkdir -p $(FILL_PLACE)
+	env AREAS_DB=$(BUILD_DIR)/place.odb AREAS_FILE=$(abspath $(FILL_PLACE))/areas.txt \
+		$(OPENROAD) flow/fill_areas.tcl > $(FILL_PLACE)/areas.log 2>&1 || (tail -5 $(FILL_PLACE)/areas.log; exit 1)
+	klayout -zz -r flow/gds.py -rd routed=$(BUILD_DIR)/place.def -rd gds=$(abspath $(FILL_PLACE))/unfilled.gds \
+		-rd tech=$(KIT_TECH) -rd lefs="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(FILL_PLACE)/gds.log 2>&1 \
+		|| (tail -5 $(FILL_PLACE)/gds.log; exit 1)
+	klayout -zz -r flow/fill.py -rd gds=$(FILL_PLACE)/unfilled.gds -rd filled=$(FILL_PLACE)/filled.gds \
+		-rd areas=$(FILL_PLACE)/areas.txt > $(FILL_PLACE)/fill.log 2>&1 || (tail -5 $(FILL_PLACE)/fill.log; exit 1)
+	python3 scripts/check_fill.py --gds $(FILL_PLACE)/filled.gds --areas $(FILL_PLACE)/areas.txt \
+		--out $(FILL_PLACE)/drc --jobs $(FILL_DRC_JOBS)
+
+fill-drc-selftest:
+	@mkdir -p $(CHECKS)/fill_case
+	klayout -zz -r tests/cases/fill_case.py -rd gds=$(CHECKS)/fill_case/case.gds -rd areas=$(CHECKS)/fill_case/areas.txt \
+		-rd sram=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds
+	@out=$$(python3 scripts/check_fill.py --gds $(CHECKS)/fill_case/case.gds --areas $(CHECKS)/fill_case/areas.txt \
+		--out $(CHECKS)/fill_case/drc --jobs $(FILL_DRC_JOBS) 2>&1); rc=$$?; echo "$$out"; \
+	if [ $$rc -ne 0 ] && echo "$$out" | grep -q "^FILL-DRC FAIL .* rules AFil.c AFil.d$$"; then \
+		echo "fill-drc-selftest: the check fails on the case, as it must"; \
+	else echo "fill-drc-selftest: the check did not find the case's AFil.c and AFil.d markers"; exit 1; fi
+
+check-fill: $(BUILD)/final.gds
+	python3 scripts/check_fill.py --gds $(BUILD)/final.gds --areas $(BUILD)/final_fill_areas.txt \
+		--out $(CHECKS)/fill_final --jobs $(FILL_DRC_JOBS)
 
 # ======================================================================
 # Proofs on the BIST: the compare's region rule (review R24), and that the

@@ -18,6 +18,15 @@ odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
 # ======================================================================
+# Layout decks
+# ======================================================================
+
+# The kit's extra rules, which a design of this size would otherwise leave
+# out, hold the fill to its own spacings (AFil, GFil, MnFil, TM1Fil)
+[decks]
+extra_rules = true
+
+# ======================================================================
 # Modes
 # ======================================================================
 
