@@ -827,6 +827,37 @@ named in Section 2.
      - 17 cells resized in the first pass, +0.022 ns after its
        extraction and +0.067 ns after the second pass's; +0.226 ns at
        signoff_16's sign-off
+   * - R62
+     - signoff_16's filled GDS breaks AFil.c and AFil.d beside the
+       west-edge SRAMs: the fill read no shape inside an SRAM and kept
+       Activ 0.42 um from its outline, where the SRAM's n-well reaches
+       the outline and its contacts lie 0.32 um inside. The sign-off's
+       DRC takes the kit's SRAMs as black boxes and passed it.
+     - High
+     - Activ fill keeps 1.1 um from every SRAM outline
+       (``flow/fill.py``). ``scripts/check_fill.py`` runs the kit's main
+       and extra rules on windows round every SRAM, the die and the
+       keep-out, with and without the fill, in CI on the placed block
+       (``make fill-drc``, with ``make fill-drc-selftest``) and in
+       ``make signoff`` on the final GDS (``make check-fill``). A
+       ``tool:`` row in ``signoff/pending`` names the sign-off's gap.
+     - fill_4 (``runs/fill_4.rst``)
+     - Passes on the placed block: 168 markers with the earlier fill
+       (AFil.c 138, AFil.d 30), none with the new one. Not yet run on a
+       final layout
+   * - R63
+     - A BIST that starts while coefficients wait in the quantizer must
+       discard them. The ``mbist`` run started its BIST with the
+       quantizer empty, so a quantizer whose clear kept its stage valid
+       bits passed every run.
+     - Medium
+     - The ``mbist`` run holds ``code_ready`` low over a block until its
+       first header word waits at the port, runs a BIST of MAP_1, and
+       requires no code word until new samples come and the next case to
+       match word for word.
+     - ``mbist``
+     - Passes on the RTL; fails on a copy whose quantizer clear leaves
+       the stage valid bits set
 
 2. Status
 =========

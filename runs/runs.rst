@@ -20,127 +20,128 @@ routing estimate at global route. Area is the standard-cell area in um²
 (spare, tie and tree cells included, decap and fill excluded). Overflow is the
 global router's total overflow, and DRC count the router's violations.
 
-=========================  ================  ========  ========  ========  ==========  =========  ============
-Run                        Stage reached     WNS       TNS       Hold      Overflow    DRC        Area
-=========================  ================  ========  ========  ========  ==========  =========  ============
-place                      place             -0.196    -0.769    -0.468                           1,015,716
-place_2 (current RTL)      place             -0.345    -0.819    -0.454                           not recorded
-stitch_1                   stitch                                                                 1,029,280
-spares_1                   spares                                                                 1,053,622
-cts_1                      cts               -0.065    -0.409    0.071                            1,111,625
-groute_1                   groute, overflow  -4.096    -199.2    -0.854    27,666                 1,111,625
-groute_2                   groute, overflow  -8.379    -599.9    -1.895    12,838                 1,111,625
-groute_3 (what-if)         groute, overflow                                 14,349                 1,111,625
-fill_1 (trial on place)    gds, fill                                                              1,015,716
-groute_4                   groute, overflow  +0.039    0.000     0.074     29,209                 not recorded
-groute_5                   groute, overflow  -0.990    -44.38    -0.378    26,187                 not recorded
-groute_6                   groute, overflow  +0.009    0.000     0.064     27,416                 not recorded
-groute_7                   groute, overflow  -0.079    -0.079    0.065     79,712                 not recorded
-groute_8                   groute, overflow  -0.190    -0.190    0.071     20,982                 not recorded
-groute_9                   groute, overflow  -0.118    -0.118    0.066     21,083                 not recorded
-groute_10                  groute, overflow  +0.024    0.000     0.073     45,703                 not recorded
-groute_11                  groute, overflow  +0.041    0.000               23,285                 not recorded
-groute_12                  groute, overflow  +0.014    0.000     0.065     23,170                 not recorded
-groute_13                  groute, overflow  +0.074    0.000     0.051     22,953                 not recorded
-groute_14 (trial RTL)      groute, overflow  +0.038    0.000     0.073     22,308                 not recorded
-groute_15                  groute, overflow  +0.064    0.000     0.070     15,712                 not recorded
-groute_16                  groute, overflow  +0.084    0.000     0.070     10,271                 not recorded
-groute_17                  groute, overflow  -0.046    -0.046    0.079     20,667                 not recorded
-groute_18                  groute, overflow  +0.086    0.000     0.072     3,195                  not recorded
-groute_19                  groute, overflow  +0.086    0.000     0.072     5,975                  not recorded
-groute_20                  groute, overflow  +0.086    0.000     0.074     1,573                  not recorded
-groute_21                  groute, overflow  +0.083    0.000     0.072     1,581                  not recorded
-groute_22                  groute, overflow  +0.083    0.000     0.072     942                    not recorded
-groute_23                  groute, overflow  -0.192    -0.192    0.071     546                    not recorded
-groute_24                  groute, overflow  +0.094    0.000     0.068     205                    not recorded
-groute_25                  groute, overflow  +0.082    0.000     0.047     156                    not recorded
-groute_26                  groute, overflow  +0.082    0.000     0.047     121                    not recorded
-groute_27                  groute, overflow  +0.095    0.000     0.071     134                    not recorded
-groute_28                  groute, overflow  -0.019    -0.019    0.078     122                    not recorded
-groute_29                  groute, overflow  +0.079    0.000     0.073     2,833                  not recorded
-groute_30                  groute, overflow  +0.041    0.000     0.069     116                    not recorded
-groute_31                  groute, overflow  +0.059    0.000     0.063     225                    not recorded
-groute_32                  groute, overflow  +0.070    0.000     0.064     149                    not recorded
-groute_33                  groute, overflow  -0.147    -0.147    0.064     116                    not recorded
-groute_34                  groute, overflow  +0.083    0.000     0.075     143                    not recorded
-groute_35                  groute, overflow  +0.059    0.000     0.071     147                    not recorded
-groute_36 (3D router)      groute, overflow  +0.082    0.000     0.047     6,244                  not recorded
-groute_37                  groute, overflow  +0.082    0.000     0.047     121                    not recorded
-groute_38                  groute, overflow  +0.082    0.000     0.047     121                    not recorded
-groute_39 (stopped)        groute, overflow  +0.082    0.000     0.047     241                    not recorded
-groute_40 (stopped)        groute, overflow  +0.082    0.000     0.047     352                    not recorded
-groute_41                  groute, overflow  +0.073    0.000     0.064     72                     not recorded
-groute_42                  groute, overflow  +0.073    0.000     0.064     59                     not recorded
-groute_43 (stopped)        cts               -2.335    -60.12    0.051                            not recorded
-groute_44                  groute, overflow  -0.780    -1.246    0.064     41                     not recorded
-groute_45                  groute, overflow  -0.802    -1.155    0.064     18                     not recorded
-groute_46                  groute, overflow  +0.047    0.000     0.067     125                    not recorded
-groute_47                  groute, overflow  +0.048    0.000     0.067     126                    not recorded
-groute_48 (stopped)        cts               -0.802    -1.155    0.064                            not recorded
-groute_49 (committed)      groute            -1.226    -1.308    -0.384    0                      not recorded
-groute_50                  groute, overflow  +0.017    0.000     0.064     18                     not recorded
-droute_1 (on groute_49)    droute            -3.061    -162.816  -0.415    0           1          not recorded
-eco_1 (stopped)            eco, slew pass                                              312
-signoff_1 (droute_1)       sign-off, trial   -3.943              -2.133                1          not recorded
-groute_51 (no cts fix)     groute            -0.281    -5.861    -0.025    0                      not recorded
-groute_52                  groute            -0.059    -0.084    +0.048    0                      not recorded
-droute_2 (stopped)         droute                                          0           69         not recorded
-groute_53                  groute            -0.078    -0.165    +0.057    0                      not recorded
-droute_3 (on groute_53)    droute            -2.117    -105.317  -0.041    0           3          not recorded
-eco_2 (on droute_3)        eco, slew pass    -1.702    -56.835   -0.089    0           4          not recorded
-signoff_3 (stopped)        droute, clean     -2.047    -98.525   -0.045    0           2          not recorded
-signoff_3 ECO (stopped)    eco, clean        -3.189    -188.850  -0.044    0           4          not recorded
-signoff_4 (full sign-off)  sign-off, clean   -4.092              -0.034    0           4          1,162,686
-groute_54 (rc fitted)      groute            -1.193    -8.982    +0.064    0                      not recorded
-groute_55 (stopped)        groute, GRT-0114                                                       not recorded
-groute_56 (stopped)        groute, GRT-0114                                                       not recorded
-groute_57 (stopped)        groute, band      -2.889                                               not recorded
-signoff_5 (stopped)        groute, overflow  -0.157    -0.344    +0.072    22                     not recorded
-signoff_6 (stopped)        groute, repair    -6.751                        20                     not recorded
-groute_58 (stopped)        groute, overflow                                                       not recorded
-groute_59                  groute            +0.037    0.000     +0.080    0                      not recorded
-droute_5 (stopped)         droute, iter. 8                                             567        not recorded
-eco_3 (on signoff_4 ECO)   eco, second pass  -0.912    -40.144   -0.135    0           5          not recorded
-signoff_8 (eco_3)          sign-off          -1.432              -0.094    0           5          not recorded
-groute_60 (stopped)        groute, EST-0005  -6.392                                               not recorded
-signoff_7 (stopped)        droute, clean     +0.037    0.000     +0.080    0           262        not recorded
-groute_61 (stopped)        groute, overflow  -6.000                        79                     not recorded
-groute_62 (corner C)       groute            -1.097    -64.645   +0.080    0                      not recorded
-eco_4 (stopped)            eco, second pass  -1.844                                    7          not recorded
-signoff_9 (stopped)        groute, GRT-0232  -8.368              -0.636    0                      not recorded
-signoff_10                 groute            -0.005    -0.009    +0.080    0                      not recorded
-signoff_10, first droute   droute, iter. 19                                            21         not recorded
-eco_5 (on eco_3, hold)     eco, hold only    -1.541              -0.127                           not recorded
-signoff_11 (stopped)       droute, iter. 2                                             17,681     not recorded
-signoff_10, sign-off       sign-off          -0.245    -3.387    +0.044    0           9          1,185,200
-eco_t (on signoff_12)      eco edits only    -0.005              +0.080                           not recorded
-signoff_12                 groute            -0.005    -0.009    +0.080    0                      not recorded
-signoff_12, droute         droute, iter. 19  -0.241    -3.360    -0.008                2          not recorded
-signoff_12, eco_1          eco, first pass   -6.044    -501.954  +0.033                10         not recorded
-eco_probe_1 (signoff_12)   eco, diodes       -1.926              -0.010                266        not recorded
-eco_probe_2 (signoff_12)   eco, diodes       -0.244              -0.009                163        not recorded
-eco_6 (stopped)            eco, iter. 48                                               11         not recorded
-signoff_13, eco_1          eco, first pass   +0.007    0.000     +0.031                1          not recorded
-signoff_13, eco            eco, third pass   +0.007    0.000     +0.031                0          not recorded
-signoff_13, sign-off       sign-off          +0.149    0.000     +0.046    0           0          1,185,120
-signoff_14, eco_spares     eco, spare reach  +0.007    0.000     +0.031                0          not recorded
-signoff_14, sign-off       sign-off          +0.149    0.000     +0.046    0           0          1,185,120
-signoff_15                 groute            -0.005    -0.009    +0.080    0                      not recorded
-signoff_15, droute         droute, iter. 20  -0.187    -2.253    -0.009                2          not recorded
-signoff_15, eco_1          eco, first pass   -0.027    -0.035    +0.031                1          not recorded
-signoff_15, eco_2          eco, second pass  +0.038    0.000     +0.031                0          not recorded
-signoff_15, eco            eco, antenna pass +0.038    0.000     +0.031                0          not recorded
-signoff_15, eco_spares     eco, spare reach  +0.038    0.000     +0.031                0          not recorded
-droute_probe (signoff_15)  droute, iter. 8                                             574        not recorded
-signoff_16                 groute            -0.342    -1.166    +0.080    0                      not recorded
-signoff_16, droute         droute, pass 19   -0.552    -18.571   +0.016                9          not recorded
-sizing_probe (signoff_16)  droute, sized     +0.052              +0.016                           not recorded
-signoff_16, eco_1          eco, first pass   +0.022    0.000     +0.030                0          not recorded
-signoff_16, eco_2          eco, second pass  +0.067    0.000     +0.030                0          not recorded
-signoff_16, eco            eco, antenna pass +0.067    0.000     +0.030                0          not recorded
-signoff_16, final          final stage       +0.067    0.000     +0.030                0          not recorded
-signoff_16, sign-off       sign-off          +0.226    0.000     +0.058    0           0          1,177,901
-=========================  ================  ========  ========  ========  ==========  =========  ============
+=========================  ==================  ========  ========  ========  ==========  =========  ============
+Run                        Stage reached       WNS       TNS       Hold      Overflow    DRC        Area
+=========================  ==================  ========  ========  ========  ==========  =========  ============
+place                      place               -0.196    -0.769    -0.468                           1,015,716
+place_2 (current RTL)      place               -0.345    -0.819    -0.454                           not recorded
+stitch_1                   stitch                                                                   1,029,280
+spares_1                   spares                                                                   1,053,622
+cts_1                      cts                 -0.065    -0.409    0.071                            1,111,625
+groute_1                   groute, overflow    -4.096    -199.2    -0.854    27,666                 1,111,625
+groute_2                   groute, overflow    -8.379    -599.9    -1.895    12,838                 1,111,625
+groute_3 (what-if)         groute, overflow                                   14,349                 1,111,625
+fill_1 (trial on place)    gds, fill                                                                1,015,716
+groute_4                   groute, overflow    +0.039    0.000     0.074     29,209                 not recorded
+groute_5                   groute, overflow    -0.990    -44.38    -0.378    26,187                 not recorded
+groute_6                   groute, overflow    +0.009    0.000     0.064     27,416                 not recorded
+groute_7                   groute, overflow    -0.079    -0.079    0.065     79,712                 not recorded
+groute_8                   groute, overflow    -0.190    -0.190    0.071     20,982                 not recorded
+groute_9                   groute, overflow    -0.118    -0.118    0.066     21,083                 not recorded
+groute_10                  groute, overflow    +0.024    0.000     0.073     45,703                 not recorded
+groute_11                  groute, overflow    +0.041    0.000               23,285                 not recorded
+groute_12                  groute, overflow    +0.014    0.000     0.065     23,170                 not recorded
+groute_13                  groute, overflow    +0.074    0.000     0.051     22,953                 not recorded
+groute_14 (trial RTL)      groute, overflow    +0.038    0.000     0.073     22,308                 not recorded
+groute_15                  groute, overflow    +0.064    0.000     0.070     15,712                 not recorded
+groute_16                  groute, overflow    +0.084    0.000     0.070     10,271                 not recorded
+groute_17                  groute, overflow    -0.046    -0.046    0.079     20,667                 not recorded
+groute_18                  groute, overflow    +0.086    0.000     0.072     3,195                  not recorded
+groute_19                  groute, overflow    +0.086    0.000     0.072     5,975                  not recorded
+groute_20                  groute, overflow    +0.086    0.000     0.074     1,573                  not recorded
+groute_21                  groute, overflow    +0.083    0.000     0.072     1,581                  not recorded
+groute_22                  groute, overflow    +0.083    0.000     0.072     942                    not recorded
+groute_23                  groute, overflow    -0.192    -0.192    0.071     546                    not recorded
+groute_24                  groute, overflow    +0.094    0.000     0.068     205                    not recorded
+groute_25                  groute, overflow    +0.082    0.000     0.047     156                    not recorded
+groute_26                  groute, overflow    +0.082    0.000     0.047     121                    not recorded
+groute_27                  groute, overflow    +0.095    0.000     0.071     134                    not recorded
+groute_28                  groute, overflow    -0.019    -0.019    0.078     122                    not recorded
+groute_29                  groute, overflow    +0.079    0.000     0.073     2,833                  not recorded
+groute_30                  groute, overflow    +0.041    0.000     0.069     116                    not recorded
+groute_31                  groute, overflow    +0.059    0.000     0.063     225                    not recorded
+groute_32                  groute, overflow    +0.070    0.000     0.064     149                    not recorded
+groute_33                  groute, overflow    -0.147    -0.147    0.064     116                    not recorded
+groute_34                  groute, overflow    +0.083    0.000     0.075     143                    not recorded
+groute_35                  groute, overflow    +0.059    0.000     0.071     147                    not recorded
+groute_36 (3D router)      groute, overflow    +0.082    0.000     0.047     6,244                  not recorded
+groute_37                  groute, overflow    +0.082    0.000     0.047     121                    not recorded
+groute_38                  groute, overflow    +0.082    0.000     0.047     121                    not recorded
+groute_39 (stopped)        groute, overflow    +0.082    0.000     0.047     241                    not recorded
+groute_40 (stopped)        groute, overflow    +0.082    0.000     0.047     352                    not recorded
+groute_41                  groute, overflow    +0.073    0.000     0.064     72                     not recorded
+groute_42                  groute, overflow    +0.073    0.000     0.064     59                     not recorded
+groute_43 (stopped)        cts                 -2.335    -60.12    0.051                            not recorded
+groute_44                  groute, overflow    -0.780    -1.246    0.064     41                     not recorded
+groute_45                  groute, overflow    -0.802    -1.155    0.064     18                     not recorded
+groute_46                  groute, overflow    +0.047    0.000     0.067     125                    not recorded
+groute_47                  groute, overflow    +0.048    0.000     0.067     126                    not recorded
+groute_48 (stopped)        cts                 -0.802    -1.155    0.064                            not recorded
+groute_49 (committed)      groute              -1.226    -1.308    -0.384    0                      not recorded
+groute_50                  groute, overflow    +0.017    0.000     0.064     18                     not recorded
+droute_1 (on groute_49)    droute              -3.061    -162.816  -0.415    0           1          not recorded
+eco_1 (stopped)            eco, slew pass                                                312
+signoff_1 (droute_1)       sign-off, trial     -3.943              -2.133                1          not recorded
+groute_51 (no cts fix)     groute              -0.281    -5.861    -0.025    0                      not recorded
+groute_52                  groute              -0.059    -0.084    +0.048    0                      not recorded
+droute_2 (stopped)         droute                                            0           69         not recorded
+groute_53                  groute              -0.078    -0.165    +0.057    0                      not recorded
+droute_3 (on groute_53)    droute              -2.117    -105.317  -0.041    0           3          not recorded
+eco_2 (on droute_3)        eco, slew pass      -1.702    -56.835   -0.089    0           4          not recorded
+signoff_3 (stopped)        droute, clean       -2.047    -98.525   -0.045    0           2          not recorded
+signoff_3 ECO (stopped)    eco, clean          -3.189    -188.850  -0.044    0           4          not recorded
+signoff_4 (full sign-off)  sign-off, clean     -4.092              -0.034    0           4          1,162,686
+groute_54 (rc fitted)      groute              -1.193    -8.982    +0.064    0                      not recorded
+groute_55 (stopped)        groute, GRT-0114                                                         not recorded
+groute_56 (stopped)        groute, GRT-0114                                                         not recorded
+groute_57 (stopped)        groute, band        -2.889                                               not recorded
+signoff_5 (stopped)        groute, overflow    -0.157    -0.344    +0.072    22                     not recorded
+signoff_6 (stopped)        groute, repair      -6.751                        20                     not recorded
+groute_58 (stopped)        groute, overflow                                                         not recorded
+groute_59                  groute              +0.037    0.000     +0.080    0                      not recorded
+droute_5 (stopped)         droute, iter. 8                                               567        not recorded
+eco_3 (on signoff_4 ECO)   eco, second pass    -0.912    -40.144   -0.135    0           5          not recorded
+signoff_8 (eco_3)          sign-off            -1.432              -0.094    0           5          not recorded
+groute_60 (stopped)        groute, EST-0005    -6.392                                               not recorded
+signoff_7 (stopped)        droute, clean       +0.037    0.000     +0.080    0           262        not recorded
+groute_61 (stopped)        groute, overflow    -6.000                        79                     not recorded
+groute_62 (corner C)       groute              -1.097    -64.645   +0.080    0                      not recorded
+eco_4 (stopped)            eco, second pass    -1.844                                    7          not recorded
+signoff_9 (stopped)        groute, GRT-0232    -8.368              -0.636    0                      not recorded
+signoff_10                 groute              -0.005    -0.009    +0.080    0                      not recorded
+signoff_10, first droute   droute, iter. 19                                              21         not recorded
+eco_5 (on eco_3, hold)     eco, hold only      -1.541              -0.127                           not recorded
+signoff_11 (stopped)       droute, iter. 2                                               17,681     not recorded
+signoff_10, sign-off       sign-off            -0.245    -3.387    +0.044    0           9          1,185,200
+eco_t (on signoff_12)      eco edits only      -0.005              +0.080                           not recorded
+signoff_12                 groute              -0.005    -0.009    +0.080    0                      not recorded
+signoff_12, droute         droute, iter. 19    -0.241    -3.360    -0.008                2          not recorded
+signoff_12, eco_1          eco, first pass     -6.044    -501.954  +0.033                10         not recorded
+eco_probe_1 (signoff_12)   eco, diodes         -1.926              -0.010                266        not recorded
+eco_probe_2 (signoff_12)   eco, diodes         -0.244              -0.009                163        not recorded
+eco_6 (stopped)            eco, iter. 48                                                 11         not recorded
+signoff_13, eco_1          eco, first pass     +0.007    0.000     +0.031                1          not recorded
+signoff_13, eco            eco, third pass     +0.007    0.000     +0.031                0          not recorded
+signoff_13, sign-off       sign-off            +0.149    0.000     +0.046    0           0          1,185,120
+signoff_14, eco_spares     eco, spare reach    +0.007    0.000     +0.031                0          not recorded
+signoff_14, sign-off       sign-off            +0.149    0.000     +0.046    0           0          1,185,120
+signoff_15                 groute              -0.005    -0.009    +0.080    0                      not recorded
+signoff_15, droute         droute, iter. 20    -0.187    -2.253    -0.009                2          not recorded
+signoff_15, eco_1          eco, first pass     -0.027    -0.035    +0.031                1          not recorded
+signoff_15, eco_2          eco, second pass    +0.038    0.000     +0.031                0          not recorded
+signoff_15, eco            eco, antenna pass   +0.038    0.000     +0.031                0          not recorded
+signoff_15, eco_spares     eco, spare reach    +0.038    0.000     +0.031                0          not recorded
+droute_probe (signoff_15)  droute, iter. 8                                               574        not recorded
+signoff_16                 groute              -0.342    -1.166    +0.080    0                      not recorded
+signoff_16, droute         droute, pass 19     -0.552    -18.571   +0.016                9          not recorded
+sizing_probe (signoff_16)  droute, sized       +0.052              +0.016                           not recorded
+signoff_16, eco_1          eco, first pass     +0.022    0.000     +0.030                0          not recorded
+signoff_16, eco_2          eco, second pass    +0.067    0.000     +0.030                0          not recorded
+signoff_16, eco            eco, antenna pass   +0.067    0.000     +0.030                0          not recorded
+signoff_16, final          final stage         +0.067    0.000     +0.030                0          not recorded
+signoff_16, sign-off       sign-off            +0.226    0.000     +0.058    0           0          1,177,901
+fill_4 (fill on place)     gds, fill                                                                not recorded
+=========================  ==================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
 started and no DRC count exists. groute_2 is an experiment with lower
@@ -225,6 +226,9 @@ sign-off row gives the full sign-off's figures (SIGNOFF OPEN, TM2.c
 alone open), and sizing_probe the resizer's sizeup move on a copy of its detailed route,
 timed before any routing (the resized cells' nets keep their
 extracted parasitics).
+fill_4 is described in ``fill_4.rst``: the kit's DRC of the fill on
+windows round the SRAMs of the placed block, with the earlier and the
+repaired ``flow/fill.py``.
 
 2. Records
 ==========

@@ -27,6 +27,17 @@ views are the LEF abstract with the keep-out open on Metal1 to Metal5,
 a timing view of the functional and of the shift mode at each corner,
 each written in a session of its own, and the SDC of each mode.
 
+signoff_16's filled GDS also breaks the kit's AFil.c and AFil.d beside
+the SRAMs on the core's west edge, which the sign-off's DRC check did
+not show, because it takes the kit's SRAMs as black boxes. The fill kept
+Activ 0.42 um from SRAMs whose n-well reaches their outline
+(`runs/fill_4.rst`). The fill now keeps 1.1 um from every SRAM outline,
+and `make check-fill` runs the kit's main and extra rules on windows
+round the SRAMs, the die and the keep-out, with and without the fill.
+On the placed block it fails with the earlier fill (168 markers) and
+passes with the new one, and CI runs it there. The new fill has not been
+through a full sign-off.
+
 signoff_16's stages ran from a clean clone, its synthesis to detailed
 route at commit c3e6b01, its ECO and final stage at aa143a0, its
 fill and views at d5aaef5 and its sign-off at 14caa66; every stage's sources in this
@@ -64,7 +75,7 @@ figures, with the run that produced each. Runs are described in `runs/`.
 | Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_16's final netlist and the synthesized one | `runs/signoff_16.rst` |
 | Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` and `mbist_diag` runs on signoff_16's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_16 |
 | Static IR drop | 1.6% at the workload's power | VDD 15.0 mV, 1.25%; VSS 11.8 mV, 0.98%, at 117.9 mW with the ten supply pins as sources (signoff_16) | `runs/signoff_16.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_16's filled GDS; LVS compares 140,804 instances, 61,262 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_16) | `runs/signoff_16.rst` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_16's filled GDS, which also breaks AFil.c and AFil.d beside the SRAMs where the check takes them as black boxes (`runs/fill_4.rst`; the fill is repaired, R62); LVS compares 140,804 instances, 61,262 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_16) | `runs/signoff_16.rst` |
 
 ## RTL freeze
 
@@ -99,6 +110,17 @@ sign-off groups (`make ci`).
 
 ## Known misses
 
+- The sign-off's DRC takes the kit's SRAMs as black boxes, so it cannot
+  see fill that breaks the kit's front-end fill rules against their
+  inner shapes. signoff_16's filled GDS passed it with Activ fill 0.6 um
+  from the SRAMs' n-well (AFil.c, AFil.d, `runs/fill_4.rst`). The item
+  stands in `signoff/pending` as a `tool:` row, and `make check-fill`
+  (`scripts/check_fill.py`) stands in for it. That check covers 30 um
+  windows at the corners and edge midpoints of every SRAM, the die and
+  the keep-out, not the whole length of each edge.
+- The repaired fill has run on the placed block only; no full sign-off
+  has judged it, and the global Activ density (AFil.g, at least 35%) of
+  a final layout with it has not been measured.
 - The shift-view check (`scripts/check_views.py`: a setup and a hold
   check against a clock port at each `scan_in`, `scan_en` and
   `test_mode`, and a clock arc at each `scan_out`) came after signoff_16.
@@ -272,7 +294,7 @@ sign-off groups (`make ci`).
 | `tests/fourstate/`, `tests/scan/`, `tests/formal/` | Benches of the four-state and scan shift simulations, and the harnesses of the BIST proofs |
 | `constraints/` | SDC of the modes `func`, `shift` and `mbist` |
 | `flow/` | Tcl and Python scripts of each flow stage |
-| `scripts/` | The project's own checks: floorplan, keep-out in the LEF abstract, spares, four-state reset, scan shift, global-router probe, BIST proofs |
+| `scripts/` | The project's own checks: floorplan, keep-out in the LEF abstract, spares, four-state reset, scan shift, global-router probe, BIST proofs, shift views, fill at the SRAM edges |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, BIST, floorplan, integration notes, review table |
 | `runs/` | Run table and run records |
@@ -301,7 +323,10 @@ the functional one (`make check-views`),
 simulation, the global-router probe (`make grt-probe`, which holds the
 router's model of Metal5 over a buffer SRAM), the scan shift
 simulation, the TopMetal2 and abstract checks' runs on cases where they
-must fail, and
+must fail, the kit's DRC of the fill at the SRAM, die and keep-out edges
+on the placed block, streamed and filled as the final stage does
+(`make fill-drc`), and its run on a case where it must fail
+(`make fill-drc-selftest`), and
 two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
@@ -327,7 +352,8 @@ functional and shift modes at each corner, listed in the integration
 notes, Section 1, the shift views checked to time every scan port), and `make signoff` rebuilds to the filled GDS,
 writes the hand-off views and runs the full sign-off and the project's
 own checks on the final database (scan shift, four-state reset of the
-final netlist, spare cells, floorplan and no TopMetal2); `make signoff
+final netlist, spare cells, floorplan, no TopMetal2, and the kit's DRC of
+the fill at the SRAM, die and keep-out edges, `make check-fill`); `make signoff
 SIGNOFF_ARGS=--record` also writes the run's figures to
 `runs/signoff.csv`, as the sign-off's record check asks after a change
 that moves them, and `SIGNOFF_JOBS` (4) sets how many checks the
