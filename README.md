@@ -331,10 +331,11 @@ two proofs on the BIST with their runs on faulty copies, where they must
 fail (`make formal`): the compare's region rule (`make formal-region`,
 review R24) and the equivalence at the BIST's outputs of mutant
 survivor 91 but for idle SRAM buses (`make formal-next-macro`).
-From a clean checkout with an empty HOME it passed in about 66 minutes
-at commit 6a9c602 (27 December 2026, on fourteen of the machine's
-fifteen cores with nothing beside it, 40 minutes of them in the mutant
-check); each earlier passing run took 28 to 56 minutes. `make place` builds the
+From a clean checkout with an empty HOME it passed in about 41 minutes
+at commit fef9cff (27 December 2026, on seven of the machine's fifteen
+cores beside a layout run on the other eight, 18 minutes of them in the
+mutant check and 15 in `make fill-drc`, 10 of those in the fill); each
+earlier passing run took 28 to 66 minutes. `make place` builds the
 placed database, `make groute` runs the flow through the route stage,
 `make droute` the detailed route with its extraction, `make eco` the ECO on
 the routed database (port, fanout, slew, capacitance and setup buffers,
