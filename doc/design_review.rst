@@ -160,7 +160,8 @@ named in Section 2.
        item; with region fill on Metal2 and Metal3 (R36) the kit's density
        deck reports TM2.c alone on the same layout (fill_3,
        ``runs/droute_3.rst``, Section 5), and it is the one open item of
-       the full sign-off of signoff_16 (``runs/signoff_16.rst``, Section 7)
+       the full sign-offs of signoff_16 and signoff_17
+       (``runs/signoff_17.rst``, Section 5)
    * - R14
      - The 512x64 read path keeps about 0.9 ns at the slow corner, and
        about 900 macro inputs need 0.85 to 1.05 ns of hold.
@@ -789,8 +790,8 @@ named in Section 2.
      - Passes: signoff_16's shift views give ``scan_in[0]`` setup and
        hold arcs, the functional views none, and each mode's SDC is
        handed off. The check of every scan port passes on the stitched
-       database's shift view and fails on its functional view; it has
-       not run on signoff_16's final views
+       database's shift view and fails on its functional view, and
+       passes on signoff_17's final shift views at every corner
    * - R59
      - signoff_15's antenna pass put a diode beside ``_85934_/B``, but the
        router joined it to the net's Metal3 trunk only through Metal4,
@@ -841,10 +842,11 @@ named in Section 2.
        (``make fill-drc``, with ``make fill-drc-selftest``) and in
        ``make signoff`` on the final GDS (``make check-fill``). A
        ``tool:`` row in ``signoff/pending`` names the sign-off's gap.
-     - fill_4 (``runs/fill_4.rst``)
-     - Passes on the placed block: 168 markers with the earlier fill
-       (AFil.c 138, AFil.d 30), none with the new one. Not yet run on a
-       final layout
+     - fill_4 and signoff_17 (``runs/fill_4.rst``,
+       ``runs/signoff_17.rst``)
+     - Passes: 168 markers with the earlier fill (AFil.c 138, AFil.d 30)
+       on the placed block and on signoff_17's final layout, none with
+       the new one; Activ density 37.05% on signoff_17
    * - R63
      - A BIST that starts while coefficients wait in the quantizer must
        discard them. The ``mbist`` run started its BIST with the

@@ -95,6 +95,7 @@ keep-out's. A fault of the fill that shows only elsewhere along an edge
 is outside them. The placed block has no decap, filler cells or routing,
 so its fill stands in the empty rows too. The 102 Activ squares that the
 new fill leaves out lower the global Activ density, whose minimum is 35%
-(AFil.g); signoff_16's density figures were not recorded, and the
-density deck was not run here. The fill on a final layout is recorded
-with signoff_17.
+(AFil.g); it was not measured on the placed block. The fill on a final
+layout, where the check gives the same 168 markers with the earlier fill
+and none with the new one and the Activ density reads 37.05%, is
+recorded with signoff_17.

@@ -141,6 +141,11 @@ signoff_16, eco            eco, antenna pass   +0.067    0.000     +0.030       
 signoff_16, final          final stage         +0.067    0.000     +0.030                0          not recorded
 signoff_16, sign-off       sign-off            +0.226    0.000     +0.058    0           0          1,177,901
 fill_4 (fill on place)     gds, fill                                                                not recorded
+signoff_17                 groute              -0.342    -1.166    +0.080    0                      not recorded
+signoff_17, droute         droute, pass 19     -0.579    -21.091   +0.009                16         not recorded
+signoff_17, eco_1          eco, first pass     +0.095    0.000     +0.038                0          not recorded
+signoff_17, final          final stage         +0.095    0.000     +0.038                0          not recorded
+signoff_17, sign-off       sign-off            +0.181    0.000     +0.059    0           0          1,177,967
 =========================  ==================  ========  ========  ========  ==========  =========  ============
 
 Global routing did not converge in either run, so detailed routing was not
@@ -226,6 +231,9 @@ sign-off row gives the full sign-off's figures (SIGNOFF OPEN, TM2.c
 alone open), and sizing_probe the resizer's sizeup move on a copy of its detailed route,
 timed before any routing (the resized cells' nets keep their
 extracted parasitics).
+signoff_17 is described in ``signoff_17.rst``: the run from an empty
+``build/`` with the repaired fill, whose sign-off row gives the full
+sign-off's figures (SIGNOFF OPEN, TM2.c alone open).
 fill_4 is described in ``fill_4.rst``: the kit's DRC of the fill on
 windows round the SRAMs of the placed block, with the earlier and the
 repaired ``flow/fill.py``.

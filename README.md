@@ -9,46 +9,45 @@ quantizer and packer send the codes on a 32-bit valid/ready port. Control
 is an AHB-Lite slave, and a TAP runs a memory BIST over the 15 SRAM
 macros.
 
-**The block is not signed off.** Its last full sign-off, signoff_16
-(`runs/signoff_16.rst`), a clean-checkout `make signoff
-SIGNOFF_ARGS=--record` of the present RTL and flow, reads SIGNOFF OPEN
-with one open item, TM2.c (TopMetal2 density, which only the chip can
-meet, review R13). Every other check passed on its filled GDS and final
-netlist: setup +0.226 ns at the slow corner in func and mbist, hold
-+0.058 ns at the fast corner, no pin over its slew, capacitance or
-fanout limit and every switching input port buffered (electrical), no
-net over its antenna ratio, a clean routing check and LVS, and bench on
-the final netlist with every macro's BIST, equiv, rtl, crossings,
-clocks, power, IR (VDD 15.0 mV, 1.25%), coverage, mutants, structure
-and placement. The project's scan-shift, four-state (on the final
-netlist), floorplan, spare-cell and TopMetal2 checks passed on the final
-database, with a spare-cell reach of 149.2 um against 150. The hand-off
-views are the LEF abstract with the keep-out open on Metal1 to Metal5,
-a timing view of the functional and of the shift mode at each corner,
-each written in a session of its own, and the SDC of each mode.
+**The block is not signed off.** Its last full sign-off, signoff_17
+(`runs/signoff_17.rst`), a `make signoff SIGNOFF_ARGS=--record` from an
+empty `build/` of the present RTL and flow, reads SIGNOFF OPEN with one
+open item, TM2.c (TopMetal2 density, which only the chip can meet,
+review R13). Every other check passed on its filled GDS and final
+netlist: setup +0.181 ns at the slow corner, hold +0.059 ns at the fast
+corner, no pin over its slew, capacitance or fanout limit and every
+switching input port buffered (electrical), no net over its antenna
+ratio, a clean routing check and LVS, the kit's main, extra and density
+rules with TM2.c alone, and bench on the final netlist with every
+macro's BIST, equiv, rtl, crossings, clocks, power, IR (VDD 15.0 mV,
+1.25%), coverage, mutants, structure and placement. The project's
+scan-shift, four-state (on the final netlist), floorplan, spare-cell,
+TopMetal2, shift-view and fill checks passed on the final database,
+with a spare-cell reach of 149.2 um against 150. The hand-off views are
+the LEF abstract with the keep-out open on Metal1 to Metal5, a timing
+view of the functional and of the shift mode at each corner, each
+written in a session of its own, and the SDC of each mode.
 
-signoff_16's filled GDS also breaks the kit's AFil.c and AFil.d beside
-the SRAMs on the core's west edge, which the sign-off's DRC check did
-not show, because it takes the kit's SRAMs as black boxes. The fill kept
-Activ 0.42 um from SRAMs whose n-well reaches their outline
+The sign-off's DRC takes the kit's SRAMs as black boxes. It therefore
+passed signoff_16's filled GDS, which breaks the kit's AFil.c and AFil.d
+beside the SRAMs on the core's west edge, where the fill kept Activ
+0.42 um from SRAMs whose n-well reaches their outline
 (`runs/fill_4.rst`). The fill now keeps 1.1 um from every SRAM outline,
 and `make check-fill` runs the kit's main and extra rules on windows
 round the SRAMs, the die and the keep-out, with and without the fill.
-On the placed block it fails with the earlier fill (168 markers) and
-passes with the new one, and CI runs it there. The new fill has not been
-through a full sign-off.
+On signoff_17's final GDS it fails with the earlier fill (168 markers)
+and passes with the new one, whose global Activ density is 37.05%
+against 35%. CI runs it on the placed block.
 
-signoff_16's stages ran from a clean clone, its synthesis to detailed
-route at commit c3e6b01, its ECO and final stage at aa143a0, its
-fill and views at d5aaef5 and its sign-off at 14caa66; every stage's sources in this
-commit are those that ran, by the stages' content stamps
-(`runs/signoff_16.rst`, Sections 2 and 6). Its ECO took the flow's
-extracted setup from -0.552 ns after the detailed route to +0.067 ns,
-with a setup repair by gate sizing (R61), and its antenna pass's second
-round cleared a net that the first round's diode left over its ratio
-(R59).
+signoff_17's stages ran from an empty `build/` with the sources of
+commit 2aaf64d up to the spare-reach ECO and of fef9cff from the final
+stage on; every stage's sources in this commit are those that ran, by
+the stages' content stamps. Its detailed route did not repeat
+signoff_16's (16 violations against 9, setup -0.579 ns), and its ECO
+took the flow's extracted setup to +0.095 ns with no router violation
+left (`runs/signoff_17.rst`, Sections 2 and 3).
 
-![Final layout of signoff_16, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_16.png)
+![Final layout of signoff_17, as the full sign-off judged it (flow/image.py on its DEF)](runs/signoff_17.png)
 
 ![Hand-off spare-cell map of signoff_16: each cluster's centre on the final layout with its 150 um reach, and the keep-out (make final-spares-map)](runs/signoff_16_spares.png)
 
@@ -61,21 +60,21 @@ figures, with the run that produced each. Runs are described in `runs/`.
 |---|---|---|---|
 | Throughput | 1 sample a cycle, sustained | 1.0000 over 20 blocks | bench run `workload` |
 | Allocation window | first read within 768 cycles of the last FFT output | 720 cycles at 8 lanes | window assertion in every bench block |
-| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.226 ns in func and mbist at the slow corner, `u_test.u_mbist.u_diag.finalize_pass[0]_reg/Q` to `map_a[79]_reg/D`, at sign-off of signoff_16's final layout; the flow's own extraction read +0.067 ns on the same layout | `runs/signoff_16.rst`, `runs/signoff.csv` |
-| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.058 ns at the fast corner in func and mbist, `u_fft.out_index[3]_reg/Q` to `u_buffer.macro_addr[7][2]_reg/D`, and +0.059 ns in shift (signoff_16) | `runs/signoff_16.rst` |
-| Routing | no overflow, no DRC | no overflow in the route stage; 9 detailed-route violations, none after the ECO's first pass; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,350 signal nets (signoff_16) | `runs/signoff_16.rst` |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.589 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[3]` (slow), worst capacitance 255.3 fF against 300; every switching input port buffered (signoff_16) | `runs/signoff_16.rst` |
-| Size | 32,000 cells planned, 64,000 locked | 55,577 cells after synthesis, 44,331 logic cells (buffers and ties aside) and 1,177,901 um² of standard cells at sign-off (signoff_16) | `runs/signoff.csv` |
+| Core clock, slow corner with 5% OCV | 8.333 ns, setup slack ≥ 0 | +0.181 ns in func at the slow corner, `code_ready` to `u_pack.u_code_fifo.count[0]_reg/D`, at sign-off of signoff_17's final layout; the flow's own extraction read +0.095 ns on the same layout | `runs/signoff_17.rst`, `runs/signoff.csv` |
+| Hold, both corners | ≥ 0 | met in every mode and corner at sign-off, worst +0.059 ns at the fast corner in func and shift, `u_test.u_mbist.u_diag.zero_in_1_2[39]_reg/Q` to `zero_in_1_3[54]_reg/SCD` (signoff_17) | `runs/signoff_17.rst` |
+| Routing | no overflow, no DRC | no overflow in the route stage; 16 detailed-route violations, none after the ECO's first pass; the sign-off's routing check finds 0 shorts, 0 rule violations and 0 opens of 59,350 signal nets (signoff_17) | `runs/signoff_17.rst` |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over its slew, capacitance or fanout limit in any mode or corner, worst slew 0.588 ns against 0.595 at `u_buffer.buf_3.u_macro/A_ADDR[3]` (slow), worst capacitance 256.8 fF against 300; every switching input port buffered (signoff_17) | `runs/signoff_17.rst` |
+| Size | 32,000 cells planned, 64,000 locked | 55,577 cells after synthesis, 44,331 logic cells (buffers and ties aside) and 1,177,967 um² of standard cells at sign-off (signoff_17) | `runs/signoff.csv` |
 | Outline | 1.6:1 at 53% starting utilization | 2,519.04 x 1,576.26 um die (1.598:1), 52.9% (signoff_16's floorplan report) | `doc/floorplan.rst` |
 | Keep-out | 160 x 160 um at the north-east corner, no cells, no Metal1 to Metal5 | checked on the final database; the LEF abstract of signoff_16's final database, and of the placed database in CI, leaves it open on Metal1 to Metal5 | `scripts/check_floorplan.tcl`, `scripts/check_abstract.tcl`, `runs/signoff_16.rst` |
 | Scan | 16 chains balanced within 5% | 16 chains of 594 to 595 shift cycles, 9,513 flops, 12 lockup latches, none ending on a synchronizer or an element without reset; on signoff_16's final database all 16 chains are traced and shift their pattern in simulation (`SCAN PASS: 16 chains shift their pattern in 1280 cycles`) | `flow/stitch.tcl`, `scripts/scan_shift.sh`, `runs/signoff_16.rst` |
-| Spare cells | every point within 150 um of a cluster | worst point 149.2 um at (1395, 873), 0 of 156,102 grid points beyond, 158 clusters, on signoff_16's final database after the spare-reach ECO moved one member (150.4 um before it) | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_16.rst` |
-| Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches (signoff_16's sign-off) | `signoff run --only coverage` |
+| Spare cells | every point within 150 um of a cluster | worst point 149.2 um at (1395, 873), 0 of 156,102 grid points beyond, 158 clusters, on signoff_17's final database after the spare-reach ECO moved one member, as on signoff_16's | `scripts/check_spares.tcl`, `flow/eco_spares.tcl`, `runs/signoff_16.rst` |
+| Coverage | 90% of lines and branches | 98.7% lines, 95.9% branches (signoff_17's sign-off) | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 95% (19 of 20); survivor 91 listed below, proved to change only idle SRAM buses (`make formal-next-macro`) | `signoff run --only mutants`, with the bench of this commit |
-| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_16's final netlist and the synthesized one | `runs/signoff_16.rst` |
-| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` and `mbist_diag` runs on signoff_16's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen) | sign-off gatesim logs of signoff_16 |
-| Static IR drop | 1.6% at the workload's power | VDD 15.0 mV, 1.25%; VSS 11.8 mV, 0.98%, at 117.9 mW with the ten supply pins as sources (signoff_16) | `runs/signoff_16.rst`, `runs/signoff.csv` |
-| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check finds only TM2.c (R13) on signoff_16's filled GDS, which also breaks AFil.c and AFil.d beside the SRAMs where the check takes them as black boxes (`runs/fill_4.rst`; the fill is repaired, R62); LVS compares 140,804 instances, 61,262 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_16) | `runs/signoff_16.rst` |
+| Gate-level bench | every run on both netlists | the sign-off's gatesim check passes 22 of 22 items on signoff_17's final netlist and the synthesized one | `runs/signoff_17.rst` |
+| Memory BIST | passes on the final netlist | every one of the 15 macros prints `pass` in the `mbist` run on signoff_17's final netlist (`MBIST macro FFT_D128 pass`, and the same for the other fourteen, in `run.mbist.ones.log`) | sign-off gatesim logs of signoff_17 |
+| Static IR drop | 1.6% at the workload's power | VDD 15.0 mV, 1.25%; VSS 11.8 mV, 0.98%, at 117.9 mW with the ten supply pins as sources (signoff_17) | `runs/signoff_17.rst`, `runs/signoff.csv` |
+| DRC, LVS, antennas, density | clean on the filled GDS | the DRC check, with the kit's extra rules, finds only TM2.c (R13) on signoff_17's filled GDS, and `make check-fill` no fill marker beside the SRAMs, which the DRC check takes as black boxes (R62); Activ density 37.05%; LVS compares 140,811 instances, 61,262 nets and 186 ports with no short or open; no net over its antenna ratio (signoff_17) | `runs/signoff_17.rst`, `runs/fill_4.rst` |
 
 ## RTL freeze
 
@@ -115,23 +114,13 @@ sign-off groups (`make ci`).
   inner shapes. signoff_16's filled GDS passed it with Activ fill 0.6 um
   from the SRAMs' n-well (AFil.c, AFil.d, `runs/fill_4.rst`). The item
   stands in `signoff/pending` as a `tool:` row, and `make check-fill`
-  (`scripts/check_fill.py`) stands in for it. That check covers 30 um
-  windows at the corners and edge midpoints of every SRAM, the die and
-  the keep-out, not the whole length of each edge.
-- The repaired fill has run on the placed block only; no full sign-off
-  has judged it, and the global Activ density (AFil.g, at least 35%) of
-  a final layout with it has not been measured.
-- The shift-view check (`scripts/check_views.py`: a setup and a hold
-  check against a clock port at each `scan_in`, `scan_en` and
-  `test_mode`, and a clock arc at each `scan_out`) came after signoff_16.
-  CI runs it on the stitched database's slow-corner views, where it
-  passes on the shift view and fails on the functional one
-  (`make check-views`), and `make views` runs it on the final shift
-  views, but it has not run on signoff_16's; that run's record reads the
-  arcs of `scan_in[0]` alone (`runs/signoff_16.rst`, Section 6).
+  (`scripts/check_fill.py`) stands in for it; it passes on signoff_17's
+  final GDS. That check covers 30 um windows at the corners and edge
+  midpoints of every SRAM, the die and the keep-out, not the whole
+  length of each edge.
 - CI's four-state simulation (`make fourstate`) is of the RTL, which
   resolves an unknown select to one branch; `make signoff` runs the same
-  bench on the final netlist (`make fourstate-final`), which signoff_16
+  bench on the final netlist (`make fourstate-final`), which signoff_17
   passed.
 - The sign-off needs most of this machine's 47 GiB: with eight checks at
   a time its RTL check's netlist reader (16 GB) was killed for want of
@@ -358,10 +347,12 @@ the fill at the SRAM, die and keep-out edges, `make check-fill`); `make signoff
 SIGNOFF_ARGS=--record` also writes the run's figures to
 `runs/signoff.csv`, as the sign-off's record check asks after a change
 that moves them, and `SIGNOFF_JOBS` (4) sets how many checks the
-sign-off runs at a time. From an empty `build/` on eight cores, signoff_16
-took about 5 h 40 min of stages up to the views (2 h 18 min of them in
-the detailed route and about 2 h in the ECO) and 1 h 26 min of sign-off
-with the project's own checks (`runs/signoff_16.rst`). `make fourstate` runs the four-state reset simulation
+sign-off runs at a time. From an empty `build/` on eight cores, signoff_17
+took 3 h 31 min of stages up to the filled GDS (1 h 14 min of them in
+the detailed route and 1 h 27 min in the ECO) and 59 min of views,
+sign-off and the project's own checks (`runs/signoff_17.rst`);
+signoff_16 took 5 h 40 min and 1 h 26 min, with a detailed route of
+2 h 18 min (`runs/signoff_16.rst`). `make fourstate` runs the four-state reset simulation
 of the RTL, `make fourstate-final` the same bench on the final netlist,
 and `make scan-sim` the scan shift simulation. Every
 stage runs with eight threads (`THREADS`), since the placer, the tree
